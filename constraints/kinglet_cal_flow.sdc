@@ -15,3 +15,9 @@ set register_budget 20.0
 # period, and the shift paths get hold repair. The sign-off modes set them.
 
 source constraints/kinglet_cal_common.sdc
+
+# Repair the sample inputs' hold against 0.2 ns less input delay. In flat
+# timing the mean clock arrival includes the lanes' registers, which sit
+# later in the tree than the top's, and the sample inputs lost 0.07 ns of
+# hold there that the top's own timing cannot see.
+set_input_delay {*}$core_edge -min -0.2 $sample_inputs

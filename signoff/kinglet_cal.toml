@@ -108,13 +108,14 @@ names = ["reg_rdata[18]", "reg_rdata[19]", "reg_rdata[20]", "reg_rdata[21]", "re
 reason = "no register of the map has a field at these bits, so they read 0"
 
 # Power at full load, over the workload's window of the bench. Each net is
-# fed at its five TopMetal2 taps on the ring, three on the north side at 1/6,
-# 1/2 and 5/6 of the die width and two on the south side at 1/3 and 2/3.
+# fed at its five TopMetal2 taps on its outer ring strip, three on the north
+# side at 1/6, 1/2 and 5/6 of the die width and two on the south side at 1/3
+# and 2/3.
 [power]
 workload = "test=workload,seed=1"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
-sources.VDD = [["TopMetal2", 579.92, 1735.90], ["TopMetal2", 1739.76, 1735.90], ["TopMetal2", 2899.60, 1735.90],
-               ["TopMetal2", 1159.84, 14.24], ["TopMetal2", 2319.68, 14.24]]
-sources.VSS = [["TopMetal2", 579.92, 1703.90], ["TopMetal2", 1739.76, 1703.90], ["TopMetal2", 2899.60, 1703.90],
-               ["TopMetal2", 1159.84, 46.24], ["TopMetal2", 2319.68, 46.24]]
+sources.VDD = [["TopMetal2", 579.92, 1743.90], ["TopMetal2", 1739.76, 1743.90], ["TopMetal2", 2899.60, 1743.90],
+               ["TopMetal2", 1159.84, 6.24], ["TopMetal2", 2319.68, 6.24]]
+sources.VSS = [["TopMetal2", 579.92, 1727.90], ["TopMetal2", 1739.76, 1727.90], ["TopMetal2", 2899.60, 1727.90],
+               ["TopMetal2", 1159.84, 22.24], ["TopMetal2", 2319.68, 22.24]]

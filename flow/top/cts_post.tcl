@@ -6,6 +6,13 @@ set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Delay the stream registers' clocks, then read the constraints again on
+# the new mean arrival
+source $::env(TOP_FLOW)/stream_skew.tcl
+read_sdc $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 report_clock_latency -include_internal_latency
 
 # Repair setup, then hold, at both corners

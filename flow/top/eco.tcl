@@ -128,6 +128,19 @@ foreach {corner spread} {slow 1.12 fast 0.88} {
 }
 unset nominal
 
+# Delay the stream registers' clocks further where routing moved them
+# before the target
+read_sdc constraints/kinglet_cal_func.sdc
+set_propagated_clock [all_clocks]
+proc stream_parasitics {} {
+  estimate_parasitics -placement
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/eco_$corner.spef
+  }
+}
+stream_parasitics
+source $::env(TOP_FLOW)/stream_skew.tcl
+
 # The margins cover the difference between this extraction and sign-off's,
 # which took 0.2 ns more from the stream's ready paths after a first pass.
 set ::clock_tree_built 1

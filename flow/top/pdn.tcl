@@ -13,17 +13,22 @@ set core_x [expr {[[$block getCoreArea] xMin] / double($dbu)}]
 set lane_width [expr {[[[$block findInst u_lane0] getMaster] getWidth] / double($dbu)}]
 set channel_x [expr {$::env(TOP_MARGIN_X) + $lane_width}]
 
-# Ring in the edge margins, on TopMetal1 (west and east) and TopMetal2
-# (north and south). Each side fills its margin but for the 5 um gap between
-# the nets, which keeps the wide TopMetal2 sides to TM2.bR, and 0.74 um to
-# the die edge and to the core.
+# Two rings in the edge margins, on TopMetal1 (west and east) and TopMetal2
+# (north and south). The four strips of a side fill its margin but for 5 um
+# gaps, which keep the wide TopMetal2 to TM2.bR, and 0.74 um to the die edge
+# and to the core. Two strips a net keep each TopMetal1 side under the 30 um
+# that the kit allows without a slit (Slt.c.TM1).
 set ring_gap 5.0
 set ring_clearance 0.74
-set side_width [expr {($::env(TOP_MARGIN_X) - $ring_gap - 2 * $ring_clearance) / 2.0}]
-set edge_width [expr {($::env(TOP_MARGIN) - $ring_gap - 2 * $ring_clearance) / 2.0}]
+set side_width [expr {($::env(TOP_MARGIN_X) - 3 * $ring_gap - 2 * $ring_clearance) / 4.0}]
+set edge_width [expr {($::env(TOP_MARGIN) - 3 * $ring_gap - 2 * $ring_clearance) / 4.0}]
+set outer_x [expr {$ring_clearance + 2 * ($side_width + $ring_gap)}]
+set outer_y [expr {$ring_clearance + 2 * ($edge_width + $ring_gap)}]
 define_pdn_grid -name top -voltage_domains CORE -pins {TopMetal1 TopMetal2}
 add_pdn_ring -grid top -layers {TopMetal1 TopMetal2} -widths [list $side_width $edge_width] -spacings $ring_gap \
   -core_offsets $ring_clearance -allow_out_of_die
+add_pdn_ring -grid top -layers {TopMetal1 TopMetal2} -widths [list $side_width $edge_width] -spacings $ring_gap \
+  -core_offsets [list $outer_x $outer_y] -allow_out_of_die
 
 # Metal1 rails in the spine
 add_pdn_stripe -grid top -layer Metal1 -width 0.44 -followpins
