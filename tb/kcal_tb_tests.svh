@@ -408,6 +408,85 @@
       end
     end
 
+    // Free cycles between the samples of a burst still leave samples in
+    // flight, so a table access to that lane waits for the end of the burst
+    progress("table accesses held by bursts with free cycles");
+    for (int round = 0; round < 3 * LANES; round++) begin
+      int kind;
+      int target;
+      int burst_end_edge;
+      int access_ack_edge;
+      logic [15:0] address;
+      logic [31:0] data;
+      bit used;
+
+      lane = round % LANES;
+      kind = (round + round / LANES) % 4;
+      do begin
+        target = $urandom_range(0, 511);
+        used = 0;
+        foreach (lane_strips[lane][i]) begin
+          foreach (lane_cells[lane][j]) begin
+            if (target == lane_strips[lane][i] * 16 + lane_cells[lane][j]) begin
+              used = 1;
+            end
+          end
+        end
+      end while (used);
+      case (kind)
+        0: address = table_address(lane, TABLE_PEDESTAL, target, $urandom_range(0, 3));
+        1: address = table_address(lane, TABLE_GAIN, target, $urandom_range(0, 3));
+        2: address = table_address(lane, TABLE_STATE, target, 0);
+        default: address = table_address(lane, TABLE_PEDESTAL, lane_strips[lane][1] * 16 + lane_cells[lane][1], $urandom_range(0, 2));
+      endcase
+      data = $urandom;
+
+      // One to three free cycles after each sample, ending on a sample
+      plan.delete();
+      while (plan.size() < 150) begin
+        cycle_t cycle;
+        cycle = empty_cycle();
+        random_sample(cycle, $urandom_range(0, 3), lane, 3'b111);
+        plan.push_back(cycle);
+        plan_cycle++;
+        if (plan.size() < 150) begin
+          gap_plan(plan, $urandom_range(1, 3));
+        end
+      end
+      if (!plan[plan.size() - 1].valid) begin
+        cycle_t cycle;
+        cycle = empty_cycle();
+        random_sample(cycle, $urandom_range(0, 3), lane, 3'b111);
+        plan.push_back(cycle);
+        plan_cycle++;
+      end
+
+      burst_end_edge = 0;
+      fork
+        begin
+          play(plan);
+          burst_end_edge = edge_count;
+        end
+        begin
+          idle(16);
+          if (kind == 3) begin
+            reg_check(address);
+          end else begin
+            reg_write(address, data);
+          end
+          access_ack_edge = last_ack_edge;
+        end
+      join
+      if (access_ack_edge < burst_end_edge + 8) begin
+        fail($sformatf("access to 0x%04h acknowledged on edge %0d, while lane %0d had samples in flight until edge %0d",
+                       address, access_ack_edge, lane, burst_end_edge + 8));
+      end
+      drain();
+      if (kind != 3) begin
+        reg_check(address);
+      end
+    end
+
     // Every table word that the bursts used is intact
     progress("bursts after the uploads");
     plan.delete();
