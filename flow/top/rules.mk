@@ -122,6 +122,22 @@ top-ir: $(TOP_STAMPS)/place.done
 top-tm2: $(TOP_STAMPS)/floorplan.done
 	$(TOP_ORFS) run RUN_SCRIPT=flow/top/tm2_spacing.tcl RUN_LOG_NAME_STEM=tm2_spacing TOP_TM2_STAGE=2_floorplan
 
+# TM2.bR on the streamed top, every TopMetal2 shape included. It reads the
+# stream that is there and never starts the flow, so give TOP_TM2_GDS to
+# check another layout.
+TOP_TM2_GDS ?= $(TOP_ECO_RESULTS)/6_final.gds
+top-tm2-gds:
+	klayout -b -r flow/checks/tm2_spacing_gds.py -rd gds=$(TOP_TM2_GDS) -rd topcell=kinglet_cal
+
+# The same check on a layout with five drawn faults, which it must find
+TOP_TM2_FAULT = build/checks/tm2_fault
+top-tm2-gds-fault:
+	@mkdir -p $(dir $(TOP_TM2_FAULT))
+	klayout -b -r flow/checks/tm2_spacing_fault.py -rd out=$(TOP_TM2_FAULT).gds
+	klayout -b -r flow/checks/tm2_spacing_gds.py -rd gds=$(TOP_TM2_FAULT).gds > $(TOP_TM2_FAULT).log; \
+	  status=$$?; cat $(TOP_TM2_FAULT).log; test $$status -eq 1
+	grep -q "^tm2_spacing_gds: 5 places under 5 um" $(TOP_TM2_FAULT).log
+
 # Pictures of the placed top and of its global-route usage, for runs/
 top-pictures: $(TOP_STAMPS)/place.done
 	$(TOP_ORFS) run RUN_SCRIPT=flow/top/picture.tcl RUN_LOG_NAME_STEM=picture_place \
@@ -151,5 +167,5 @@ top-early: netlist-synth
 	  --out $(TOP_EARLY_OUT) -j $(TOP_THREADS)
 endif
 
-.PHONY: top-congestion top-ir top-tm2 top-pictures top-early FORCE
+.PHONY: top-congestion top-ir top-tm2 top-tm2-gds top-tm2-gds-fault top-pictures top-early FORCE
 FORCE:
