@@ -185,6 +185,30 @@ module RM_IHPSG13_2P_512x16_c2_bm_bist (
     end
   end
 
-  assign A_DOUT = core_dout ^ fault_mask;
+  // Spoil a port A read that meets a port B write of its word on one edge.
+  // The kit core returns the old word there, but the macro result is
+  // undefined, so the lane must never use such a read.
+  wire       read_a;
+  wire       write_b;
+  wire [8:0] address_a;
+  wire [8:0] address_b;
+  logic      read_spoiled;
+
+  assign read_a = A_BIST_EN ? (A_BIST_MEN && A_BIST_REN && !A_BIST_WEN) : (A_MEN && A_REN && !A_WEN);
+  assign write_b = B_BIST_EN ? (B_BIST_MEN && B_BIST_WEN) : (B_MEN && B_WEN);
+  assign address_a = A_BIST_EN ? A_BIST_ADDR : A_ADDR;
+  assign address_b = B_BIST_EN ? B_BIST_ADDR : B_ADDR;
+
+  initial begin
+    read_spoiled = 1'b0;
+  end
+
+  always @(posedge A_CLK) begin
+    if (read_a) begin
+      read_spoiled <= write_b && address_a == address_b;
+    end
+  end
+
+  assign A_DOUT = core_dout ^ fault_mask ^ {16{read_spoiled}};
 
 endmodule
