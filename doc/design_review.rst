@@ -146,8 +146,9 @@ testbench run or flow run that covers it. Runs are named by their plusargs
      - high
      - The full-load workload draws about 140 mA, not the 115 mA of the first
        estimate, so 60 um margins gave the top 1.90% of drop.
-     - The west and east margins are 120 um, with 57 um ring sides. The ring
-       sides must still be slit into strips under 30 um (kit rule Slt.c.TM1).
+     - The west and east margins are 120 um. Each ring side has two 26 um
+       TopMetal1 strips a net, under the 30 um that the kit allows without a
+       slit (Slt.c.TM1).
      - Sign-off ``ir`` and ``drc`` of the top
    * - K3
      - medium

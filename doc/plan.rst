@@ -448,7 +448,7 @@ rows around them.
      - Size
      - Reason
    * - Die
-     - 3479.52 x 1712.34 um
+     - 3479.52 x 1750.14 um
      - two lane columns, the channel and the margins, and two lane rows, the
        spine and the margins
    * - West and east margins
@@ -457,14 +457,14 @@ rows around them.
        taps, so they are twice the width of the plan's 60 um
    * - North and south margins
      - 60.48 um
-     - the ring, on the 3.78 um row grid
+     - the ring's TopMetal2 sides, on the 3.78 um row grid
    * - Channels
      - 39.84 um
      - at most 40 um, on the site grid, free of cells and rows
    * - Spine
-     - 132.3 um
-     - at least 130 um for the 408 nets that cross its middle, rounded to
-       whole rows; the top's cells fill only 38% of it
+     - 170.1 um
+     - at least 170 um, rounded to whole rows. At 132.3 um the routed top
+       sent hundreds of spine nets around the lane rows through the margins.
 
 North-row lanes are placed as drawn and south-row lanes mirrored about the x
 axis, so one abstract serves all four and every lane faces the spine. The
@@ -480,11 +480,13 @@ Power grid
 The lane has Metal1 rails, vertical TopMetal1 straps (4 um wide, 75.6 um
 pitch) that are its supply pins, and Metal5 straps over the SRAMs that cross
 their Metal4 supply pins. The top has a TopMetal1 and TopMetal2 ring in the
-margins, TopMetal1 risers in both channels and in the spine, horizontal
+margins, with two strips a net on each side (26 um on TopMetal1 and 11 um on
+TopMetal2, 5 um apart), since the kit wants a slit in TopMetal1 wider than
+30 um. TopMetal1 risers in both channels and in the spine, horizontal
 TopMetal2 straps (12 um wide, 40 um pitch) over the whole die connected to
 the lanes' TopMetal1 pins, and Metal1 rails in the spine. Each supply net is
-fed from five TopMetal2 taps, at 1/6, 1/2 and 5/6 of the width on the north
-edge and at 1/3 and 2/3 on the south edge. Wide TopMetal2 lines keep 5 um
+fed from five TopMetal2 taps on its outer ring strip, at 1/6, 1/2 and 5/6 of
+the width on the north edge and at 1/3 and 2/3 on the south edge. Wide TopMetal2 lines keep 5 um
 apart where they run side by side.
 
 The static drop limit is 2% of the supply at 1.25 times full-load power,

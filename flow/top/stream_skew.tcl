@@ -28,7 +28,11 @@ proc stream_sinks {net} {
     }
     set inst [$iterm getInst]
     if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-      lappend sinks {*}[stream_sinks [[$inst findITerm X] getNet]]
+      # The tree's dummy loads are buffers with no output net
+      set output [[$inst findITerm X] getNet]
+      if {$output ne "NULL"} {
+        lappend sinks {*}[stream_sinks $output]
+      }
     } elseif {[[$inst getMaster] isSequential]} {
       lappend sinks $iterm
     }
