@@ -166,6 +166,43 @@ foreach mode {func mbist shift} {
   report_worst_slack -min -digits 3
 }
 
+# Break the long wires that repair_design leaves. It judges a driver by the
+# slew at its output, and a 1 mm wire after a small buffer reached the
+# packer's registers at 2.93 ns, over the kit's 2.51 ns. One buffer on each
+# such net takes every load over 2.0 ns, and sits halfway between the driver
+# and those loads.
+read_sdc constraints/kinglet_cal_func.sdc
+set_propagated_clock [all_clocks]
+stream_parasitics
+set slow_nets 0
+foreach net [get_nets *] {
+  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {[llength $driver] != 1} {
+    continue
+  }
+  set loads {}
+  set sum_x 0
+  set sum_y 0
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > 2.0} {
+      lappend loads $pin
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] - load_x load_y
+      set sum_x [expr {$sum_x + $load_x}]
+      set sum_y [expr {$sum_y + $load_y}]
+      puts "Top ECO: [get_full_name $pin] at [format %.3f $slew] ns"
+    }
+  }
+  if {[llength $loads] == 0} {
+    continue
+  }
+  lassign [[sta::sta_to_db_pin $driver] getAvgXY] - driver_x driver_y
+  set middle [list [expr {($driver_x + $sum_x / [llength $loads]) / 2000.0}] \
+    [expr {($driver_y + $sum_y / [llength $loads]) / 2000.0}]]
+  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads -location $middle -buffer_name slew_buffer_[incr slow_nets]
+}
+puts "Top ECO: $slow_nets nets with loads over 2.0 ns buffered"
+
 # Legalize only new and resized cells; every other cell stays where it is
 set held {}
 foreach inst [$block getInsts] {
