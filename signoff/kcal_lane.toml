@@ -20,12 +20,16 @@ sdc = ["constraints/kcal_lane_shift.sdc"]
 name = "mbist"
 sdc = ["constraints/kcal_lane_mbist.sdc"]
 
-# Memories
+# Kit SRAMs, by the same model as at the top. It wraps the kit's behavioural
+# core, can invert one read bit for the BIST run, and spoils a two-port read
+# that meets a write of the same word, whose result the kit leaves undefined.
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = ["tb/kcal_sram_models.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
+model = ["tb/kcal_sram_models.sv"]
 
 # Partition boundary, registered on both sides
 [[timing.port]]
