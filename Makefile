@@ -68,6 +68,40 @@ flat-timing:
 	done; \
 	exit $$status
 
+# Clock tree of the flat design in mode func, one corner a session, on the
+# same netlists and parasitics as flat timing
+CLOCK_TREE_INPUTS = TOP_NETLIST=$(BUILD)/signoff/kinglet_cal/layout/final.v \
+	LANE_NETLIST=$(BUILD)/signoff/kcal_lane/layout/final.v
+
+clock-tree:
+	@mkdir -p $(BUILD)/checks
+	status=0; \
+	for pair in $(FLAT_CORNERS); do \
+	  corner=$${pair%%:*}; name=$${pair#*:}; \
+	  log=$(BUILD)/checks/clock_tree_func_$$corner.log; \
+	  MODE=func CORNER=$$corner $(CLOCK_TREE_INPUTS) \
+	    TOP_SPEF=$(BUILD)/signoff/kinglet_cal/parasitics/$$name.spef \
+	    LANE_SPEF=$(BUILD)/signoff/kcal_lane/parasitics/$$name.spef \
+	    sta -no_init -exit flow/checks/clock_tree.tcl > $$log 2>&1 || status=1; \
+	  grep -h "^insertion \|^port .* all \|^port .* worst\|^boundary \|^sram worst\|^FAIL\|^CLOCK TREE" $$log; \
+	  grep -q "^CLOCK TREE PASS" $$log || status=1; \
+	done; \
+	exit $$status
+
+# One SRAM clock delayed by 1 ns at the slow corner, which the SRAM check
+# must catch
+clock-tree-fault:
+	@mkdir -p $(BUILD)/checks
+	log=$(BUILD)/checks/clock_tree_fault.log; \
+	if CLOCK_TREE_FAULT=sram_late MODE=func CORNER=slow $(CLOCK_TREE_INPUTS) \
+	    TOP_SPEF=$(BUILD)/signoff/kinglet_cal/parasitics/slow_1p08V_125C.spef \
+	    LANE_SPEF=$(BUILD)/signoff/kcal_lane/parasitics/slow_1p08V_125C.spef \
+	    sta -no_init -exit flow/checks/clock_tree.tcl > $$log 2>&1; then \
+	  echo "clock-tree-fault: the delayed SRAM clock passed"; exit 1; \
+	fi; \
+	grep -h "^fault\|^FAIL sram\|^CLOCK TREE" $$log; \
+	grep -q "^FAIL sram u_lane0/u_memory.u_gain.u_macro/A_CLK " $$log && grep -q "^CLOCK TREE FAIL" $$log
+
 # Every level from a clean checkout to GDS, ECOs included, then sign-off and
 # the project's own checks of what sign-off does not measure
 signoff:
@@ -76,5 +110,5 @@ signoff:
 	@mkdir -p $(BUILD)/signoff
 	signoff run signoff/kcal_lane.toml --out $(BUILD)/signoff/kcal_lane -j $(SIGNOFF_JOBS); echo $$? > $(BUILD)/signoff/kcal_lane.status
 	signoff run signoff/kinglet_cal.toml --out $(BUILD)/signoff/kinglet_cal -j $(SIGNOFF_JOBS); echo $$? > $(BUILD)/signoff/kinglet_cal.status
-	$(MAKE) -k flat-timing netlist-checks netlist-faults top-tm2
+	$(MAKE) -k flat-timing clock-tree netlist-checks netlist-faults top-tm2
 	test "$$(cat $(BUILD)/signoff/kcal_lane.status)$$(cat $(BUILD)/signoff/kinglet_cal.status)" = "00"
