@@ -34,6 +34,15 @@ set_propagated_clock [all_clocks]
 
 # The top supplies the source latency, so the view must not hold it
 set_clock_latency -source 0 [all_clocks]
+
+# Write the registers' mean clock latency. The view's clock-tree paths give
+# only the earliest and latest register, and the top aligns its own
+# registers with this mean.
+set mean [mean_clock_arrival clk]
+set handle [open $views/kcal_lane_${corner}_clock.txt w]
+puts $handle [format "clk_register_mean_ns %.4f" $mean]
+close $handle
+puts [format "Lane views: %s registers' mean clock latency %.3f ns" $corner $mean]
 write_timing_model -library_name kcal_lane_$corner -cell_name kcal_lane $views/kcal_lane_$corner.lib
 
 # Write the abstract once, with the slow view

@@ -12,6 +12,7 @@ export LANE_LEF = $(LANE_VIEWS)/kcal_lane.lef
 LANE_SLOW_LIB = $(LANE_VIEWS)/kcal_lane_slow.lib
 LANE_FAST_LIB = $(LANE_VIEWS)/kcal_lane_fast.lib
 LANE_TYP_LIB = $(LANE_VIEWS)/kcal_lane_typ.lib
+export LANE_CLOCK_FILE = $(LANE_VIEWS)/kcal_lane_slow_clock.txt
 
 # Sources and constraints
 TOP_RTL = rtl/kcal_pkg.sv rtl/kinglet_cal.sv $(sort $(wildcard rtl/kcal_top_*.sv)) \

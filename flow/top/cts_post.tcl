@@ -7,8 +7,9 @@ read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Delay the stream registers' clocks, then read the constraints again on
-# the new mean arrival
+# Align the lanes' registers with the top's, and delay the stream
+# registers' clocks, then read the constraints again on the new mean arrival
+source $::env(TOP_FLOW)/lane_skew.tcl
 source $::env(TOP_FLOW)/stream_skew.tcl
 read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]

@@ -128,8 +128,8 @@ foreach {corner spread} {slow 1.12 fast 0.88} {
 }
 unset nominal
 
-# Delay the stream registers' clocks further where routing moved them
-# before the target
+# Delay the lanes' and the stream registers' clocks further where routing
+# moved them before their targets
 read_sdc constraints/kinglet_cal_func.sdc
 set_propagated_clock [all_clocks]
 proc stream_parasitics {} {
@@ -138,7 +138,11 @@ proc stream_parasitics {} {
     read_spef -corner $corner $::env(RESULTS_DIR)/eco_$corner.spef
   }
 }
+proc lane_parasitics {} {
+  stream_parasitics
+}
 stream_parasitics
+source $::env(TOP_FLOW)/lane_skew.tcl
 source $::env(TOP_FLOW)/stream_skew.tcl
 
 # The margins cover the difference between this extraction and sign-off's,

@@ -18,18 +18,19 @@ TOP_ORFS = env -u MAKEFLAGS -u MFLAGS TMPDIR=/tmp $(MAKE) --no-print-directory -
 
 # Inputs of each stage
 TOP_LANE_FILES = $(TOP_LANE_VIEWS)/kcal_lane.lef $(TOP_LANE_VIEWS)/kcal_lane_slow.lib \
-  $(TOP_LANE_VIEWS)/kcal_lane_typ.lib $(TOP_LANE_VIEWS)/kcal_lane_fast.lib
+  $(TOP_LANE_VIEWS)/kcal_lane_typ.lib $(TOP_LANE_VIEWS)/kcal_lane_fast.lib \
+  $(TOP_LANE_VIEWS)/kcal_lane_slow_clock.txt
 TOP_SYNTH_INPUTS = rtl/kcal_pkg.sv rtl/kinglet_cal.sv $(sort $(wildcard rtl/kcal_top_*.sv)) \
   rtl/kcal_clock_gate.sv rtl/kcal_sync.sv rtl/kcal_reset_sync.sv \
   $(sort $(wildcard constraints/kinglet_cal*.sdc)) flow/top/config.mk $(TOP_LANE_FILES)
 TOP_FLOORPLAN_INPUTS = flow/top/tracks.tcl flow/top/fastroute.tcl flow/top/scan_replace.tcl \
   flow/top/pins.tcl flow/top/lanes.tcl flow/top/rows.tcl flow/top/passthrough.tcl flow/top/pdn.tcl
 TOP_PLACE_INPUTS = flow/top/global_place_post.tcl flow/top/scan_stitch.tcl flow/top/detail_place_post.tcl
-TOP_CTS_INPUTS = flow/top/cts_post.tcl flow/top/stream_skew.tcl flow/top/antennas.tcl
+TOP_CTS_INPUTS = flow/top/cts_post.tcl flow/top/lane_skew.tcl flow/top/stream_skew.tcl flow/top/antennas.tcl
 TOP_GRT_INPUTS = flow/top/grt_pre.tcl flow/top/supplies.tcl
 TOP_ROUTE_INPUTS = flow/top/supplies.tcl
 TOP_FINISH_INPUTS = flow/top/fill_post.tcl
-TOP_ECO_INPUTS = flow/top/eco.tcl flow/top/stream_skew.tcl
+TOP_ECO_INPUTS = flow/top/eco.tcl flow/top/lane_skew.tcl flow/top/stream_skew.tcl
 
 # Rewrite a digest only when the content of its inputs changed, so that a
 # stage reruns on new content and never on a new date alone
