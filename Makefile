@@ -108,7 +108,8 @@ signoff:
 	$(MAKE) lane-eco lane-views
 	$(MAKE) top-eco
 	@mkdir -p $(BUILD)/signoff
-	signoff run signoff/kcal_lane.toml --out $(BUILD)/signoff/kcal_lane -j $(SIGNOFF_JOBS); echo $$? > $(BUILD)/signoff/kcal_lane.status
-	signoff run signoff/kinglet_cal.toml --out $(BUILD)/signoff/kinglet_cal -j $(SIGNOFF_JOBS); echo $$? > $(BUILD)/signoff/kinglet_cal.status
-	$(MAKE) -k flat-timing clock-tree netlist-checks netlist-faults top-tm2
-	test "$$(cat $(BUILD)/signoff/kcal_lane.status)$$(cat $(BUILD)/signoff/kinglet_cal.status)" = "00"
+	signoff run signoff/kcal_lane.toml --record --out $(BUILD)/signoff/kcal_lane -j $(SIGNOFF_JOBS) | tee $(BUILD)/signoff/kcal_lane.log
+	signoff run signoff/kinglet_cal.toml --record --out $(BUILD)/signoff/kinglet_cal -j $(SIGNOFF_JOBS) | tee $(BUILD)/signoff/kinglet_cal.log
+	$(MAKE) -k flat-timing clock-tree clock-tree-fault netlist-checks netlist-faults top-tm2 top-tm2-gds top-tm2-gds-fault
+	tail -n 1 $(BUILD)/signoff/kcal_lane.log | grep -q "^SIGNOFF PASS"
+	tail -n 1 $(BUILD)/signoff/kinglet_cal.log | grep -q "^SIGNOFF PASS"
