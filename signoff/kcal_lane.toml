@@ -66,3 +66,9 @@ reason = "the flow swaps every flop for its scan twin after the floorplan and st
 workload = "+test=workload +seed=1"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
+
+# Lane-level bench of the lane port contract
+[[extra_bench]]
+top = "kcal_lane_tb"
+files = ["tb/kcal_fault_pkg.sv", "model/kcal_model.sv", "tb/kcal_lane_tb.sv"]
+plusargs = ["+test=bist +seed=1", "+test=upload +seed=2", "+test=samples +seed=3"]
