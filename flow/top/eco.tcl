@@ -150,6 +150,22 @@ source $::env(TOP_FLOW)/stream_skew.tcl
 set ::clock_tree_built 1
 set ::env(SETUP_SLACK_MARGIN) 0.3
 set ::env(HOLD_SLACK_MARGIN) 0.1
+
+# Keep setup repair from removing buffers, which undid slew and capacitance
+# repairs on long nets
+set ::env(SKIP_BUFFER_REMOVAL) 1
+
+# Keep hold buffers off the net behind m_axis_tready's input buffer. A delay
+# cell there (0.65 ns) slowed all 250 ready paths to mend the few short ones,
+# which get their own delay cells instead.
+set ready_port [[$block findBTerm m_axis_tready] getNet]
+set ready_input [lindex [lmap iterm [$ready_port getITerms] {
+  expr {[[$iterm getInst] findITerm X] ne "NULL" ? [$iterm getInst] : [continue]}
+}] 0]
+set ready_nets [list [$ready_port getName] [[[$ready_input findITerm X] getNet] getName]]
+set_dont_touch [get_nets $ready_nets]
+puts "Top ECO: $ready_nets around [$ready_input getName] held from hold repair"
+
 foreach mode {func mbist shift} {
   read_sdc constraints/kinglet_cal_$mode.sdc
   set_propagated_clock [all_clocks]
@@ -170,7 +186,10 @@ foreach mode {func mbist shift} {
   report_worst_slack -min -digits 3
 }
 
-# Break the long wires that repair_design leaves. It judges a driver by the
+# Repair slew and capacitance again after the timing repairs, then break
+# the long wires that repair_design leaves. The capacitance margin is 30%
+# because sign-off's extraction read 308 fF on a 1 mm pass-through output
+# wire that passed the ECO's own at a 10% margin. It judges a driver by the
 # slew at its output, and a 1 mm wire after a small buffer reached the
 # packer's registers at 2.93 ns, over the kit's 2.51 ns. One buffer on each
 # such net takes every load over 2.0 ns, and sits halfway between the driver
@@ -178,6 +197,7 @@ foreach mode {func mbist shift} {
 read_sdc constraints/kinglet_cal_func.sdc
 set_propagated_clock [all_clocks]
 stream_parasitics
+repair_design -slew_margin 10 -cap_margin 30 -match_cell_footprint
 set slow_nets 0
 foreach net [get_nets *] {
   set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
@@ -206,6 +226,7 @@ foreach net [get_nets *] {
   insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads -location $middle -buffer_name slew_buffer_[incr slow_nets]
 }
 puts "Top ECO: $slow_nets nets with loads over 2.0 ns buffered"
+unset_dont_touch [get_nets $ready_nets]
 
 # Legalize only new and resized cells; every other cell stays where it is
 set held {}
