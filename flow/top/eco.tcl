@@ -187,17 +187,17 @@ foreach mode {func mbist shift} {
 }
 
 # Repair slew and capacitance again after the timing repairs, then break
-# the long wires that repair_design leaves. The capacitance margin is 30%
-# because sign-off's extraction read 308 fF on a 1 mm pass-through output
-# wire that passed the ECO's own at a 10% margin. It judges a driver by the
-# slew at its output, and a 1 mm wire after a small buffer reached the
-# packer's registers at 2.93 ns, over the kit's 2.51 ns. One buffer on each
-# such net takes every load over 2.0 ns, and sits halfway between the driver
-# and those loads.
+# the long wires that repair_design leaves. It judges a driver by the slew
+# at its output, and a 1 mm wire after a small buffer reached the packer's
+# registers at 2.93 ns, over the kit's 2.51 ns. A flop driving a 1 mm
+# pass-through output wire passed both repairs and still had 308 fF on its
+# 300 fF pin at sign-off, with 1.97 ns at the load. One buffer on each such
+# net takes every load over 1.8 ns, and sits halfway between the driver and
+# those loads.
 read_sdc constraints/kinglet_cal_func.sdc
 set_propagated_clock [all_clocks]
 stream_parasitics
-repair_design -slew_margin 10 -cap_margin 30 -match_cell_footprint
+repair_design -slew_margin 10 -cap_margin 10 -match_cell_footprint
 set slow_nets 0
 foreach net [get_nets *] {
   set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
@@ -209,7 +209,7 @@ foreach net [get_nets *] {
   set sum_y 0
   foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
     set slew [get_property $pin slew_max]
-    if {$slew ne "" && $slew > 2.0} {
+    if {$slew ne "" && $slew > 1.8} {
       lappend loads $pin
       lassign [[sta::sta_to_db_pin $pin] getAvgXY] - load_x load_y
       set sum_x [expr {$sum_x + $load_x}]
@@ -225,7 +225,7 @@ foreach net [get_nets *] {
     [expr {($driver_y + $sum_y / [llength $loads]) / 2000.0}]]
   insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads -location $middle -buffer_name slew_buffer_[incr slow_nets]
 }
-puts "Top ECO: $slow_nets nets with loads over 2.0 ns buffered"
+puts "Top ECO: $slow_nets nets with loads over 1.8 ns buffered"
 unset_dont_touch [get_nets $ready_nets]
 
 # Legalize only new and resized cells; every other cell stays where it is
