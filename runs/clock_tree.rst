@@ -123,8 +123,53 @@ skew of 0.346 ns. The
 flat mean down by 0.26 ns. In a session loaded the same way, the clock path
 to ``u_stream.skid0[3]`` passes eleven delay buffers (``delaybuf_45_clk`` to
 ``delaybuf_55_clk``) and four more ahead of the skid gate. No fix is made
-here. The miss stands until the stream end of the top's tree is moved
-earlier or the reference for port timing in a hierarchy is settled.
+here. The stream delay of ``flow/top/stream_skew.tcl`` puts those
+registers 0.2 to 0.3 ns after the top's mean on purpose, so the miss came
+from the gap between the lanes' and the top's registers.
+
+After the lane alignment
+------------------------
+
+``flow/top/lane_skew.tcl`` now buffers each lane's clock pin until the
+lane's mean register latency meets the top's (``runs/kinglet_cal_rebuild.rst``).
+The check was run again at commit ef729dd on the layouts that sign-off
+exported from the top's final ECO database
+(``signoff run --only slack,electrical,clocks``) and from the lane's ECO
+database. Both corners pass::
+
+    insertion clk     top      1453 pins, min 3.262, mean 3.466, max 3.772 ns
+    insertion clk     u_lane0  1938 pins, min 3.253, mean 3.409, max 3.533 ns
+    port clk     all             654 registers, offset -0.168 to +0.340 ns, spread 0.509 ns, mean 3.432 ns
+    sram worst -0.448 ns at u_lane0/u_memory.u_state.u_macro/A_CLK
+    CLOCK TREE PASS func slow
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (ns)
+     - Slow
+     - Fast
+   * - ``clk``, all 9,221 clock pins (min / mean / max)
+     - 2.614 / 3.432 / 3.772
+     - 1.038 / 1.390 / 1.528
+   * - Top's own registers, mean
+     - 3.466
+     - 1.407
+   * - Lane registers, mean of each lane
+     - 3.409, 3.464, 3.406, 3.427
+     - 1.379, 1.405, 1.372, 1.395
+   * - ``clk`` port registers, offset from the flat mean
+     - -0.168 to +0.340
+     - -0.047 to +0.138
+   * - Lane boundary, largest lane minus top
+     - +0.237 to +0.295
+     - -0.099 to +0.104
+   * - SRAM minus earliest read-data register, worst
+     - -0.448
+     - -0.182
+   * - Verdict
+     - PASS
+     - PASS
 
 Fault run
 ---------

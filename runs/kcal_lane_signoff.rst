@@ -75,3 +75,49 @@ crossing entry, because the top releases it from its own synchronizer and
 the lane's single retiming flop is timed by recovery and removal against the
 40% budget. The ``crossings`` check accepts a ``reset`` scheme only with two or
 more stages.
+
+Rebuild from the frozen RTL
+---------------------------
+
+The lane was rebuilt from the RTL of the freeze commit f39df42 with the
+unchanged flow (``make lane-eco lane-views``, about 14 minutes on 8
+threads). Its full sign-off run on the ECO database failed only on the
+mutant draw, which the new RTL had also moved in the control group::
+
+    fail control: 65 % (at least 70), 13 of 20 caught
+    fail all: 83.333 % (at least 85), 25 of 30 caught
+
+The lane configuration then simulated its SRAMs by the kit's model, while
+the top used its own bench model, which spoils a two-port read that meets a
+write of the same word (412210c). With that model, and the lane-level
+testbench of the lane port contract as an extra bench (bbcb7a2), the run at
+commit ef729dd with ``-j 4`` ended::
+
+    PASS  mutants      2 of 2 items passed
+    SIGNOFF PASS kcal_lane: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First session (900a9c6)
+     - Frozen RTL (ef729dd)
+   * - Setup slack, slow (ns)
+     - +0.309
+     - +0.238
+   * - Hold slack, fast (ns)
+     - +0.050
+     - +0.050
+   * - Cell area (um2)
+     - 268,589
+     - 268,790
+   * - Power, workload (mW)
+     - 36.53
+     - 36.44
+   * - Mutants, all and control
+     - 25 of 30, not judged
+     - 26 of 30 and 14 of 20 (pass)
+
+The extra bench does not count at a release. On its own the top bench
+catches 26 of 30 and 14 of 20 lane mutants with the bench SRAM model; the
+lane bench alone also catches 26 of 30 and 14 of 20.

@@ -16,3 +16,10 @@ top-tall-place,kinglet_cal,place,e1dfafe,,,,0,,,"170.1 um spine, die 3479.52 x 1
 top-route-tall,kinglet_cal,route,30817d2,-0.969,-22.52,-0.007,0,0,186740,"sign-off timing, layout and logic on the routed 170.1 um spine before the ECO: 7 slew, 9 capacitance and 2 fanout misses; IR 1.12% (13.43 mV) at 168.7 mW"
 top-eco-first,kinglet_cal,eco,30817d2,-0.154,-0.90,0.044,0,,188790,"first ECO pass, 0.05 ns margin: m_axis_tready paths miss; 2 clock roots at fanout 16, 4 unbuffered scan ports, 1 clock pin at 150.4 ps; full sign-off on it: LVS passes, DRC has 4 Slt.c.TM1 markers on the 57 um ring sides"
 top-eco,kinglet_cal,eco,71123f9,-0.519,-25.6,0.005,0,,195846,"ECO with 0.3 ns margin, clock root split, scan port and gate buffers: clocks and fanout pass, 1 slew and 1 capacitance pin left; setup worse on m_axis_tready paths once the new buffers are extracted"
+lane-frozen,kcal_lane,signoff,a66e6d0,0.238,0,0.050,,0,268790,"lane rebuilt from the frozen RTL of f39df42 with the unchanged flow; full sign-off fails only on mutants (25 of 30, 13 of 20)"
+top-frozen,kinglet_cal,eco,567ad9f,0.187,0,0.094,,0,187550,"two ring strips a net (Slt.c.TM1 clean), stream clock delay, sample hold margin; full sign-off: 3 slew pins over, level check behind the lane"
+top-eco-slew,kinglet_cal,eco,e905e89,0.196,0,0.091,,0,187770,"ECO buffers loads over 2.0 ns; full sign-off passes but for the lane level; flat clock tree 0.61 ns over its 0.5 ns"
+top-lane-align,kinglet_cal,eco,b3edc5d,-0.108,-0.397,0.080,,,,"lane clock pins aligned with the top's registers; a hold delay cell on the ready trunk; 1 capacitance pin; slack, electrical and clocks only"
+top-ready-hold,kinglet_cal,eco,56502ce,0.609,0,0.079,,,,"ready nets kept out of hold repair; 1 capacitance pin at 310.8 fF; slack, electrical and clocks only"
+top-final,kinglet_cal,signoff,ef729dd,0.354,0,0.080,,0,186950,"ECO buffers loads over 1.8 ns; SIGNOFF PASS; IR 1.28%; flat timing, flat clock tree and netlist checks pass"
+lane-final,kcal_lane,signoff,ef729dd,0.238,0,0.050,,0,268790,"lane SRAMs by the bench model and the lane-level extra bench; SIGNOFF PASS, mutants 26 of 30 and 14 of 20"

@@ -19,16 +19,24 @@ kcal_lane,setup_slack_ns,0.308786
 kcal_lane,synth_cells,14253
 kcal_lane,timed_endpoints,18409
 kcal_lane,wire_length_um,815068
-kinglet_cal,cell_area_um2,195846
+kinglet_cal,bench_burst_cycles,512
+kinglet_cal,bench_idle_end_ns,17923
+kinglet_cal,bench_idle_start_ns,975
+kinglet_cal,bench_latency_cycles,11
+kinglet_cal,bench_one_lane_end_ns,125797
+kinglet_cal,bench_one_lane_start_ns,116865
+kinglet_cal,bench_workload_end_ns,454300
+kinglet_cal,bench_workload_start_ns,449706
+kinglet_cal,cell_area_um2,186949
 kinglet_cal,core_area_um2,5.2762e+06
 kinglet_cal,die_area_um2,6.08965e+06
 kinglet_cal,excepted_endpoints,354
 kinglet_cal,exceptions,13
-kinglet_cal,hold_slack_ns,0.005132
+kinglet_cal,hold_slack_ns,0.080456
 kinglet_cal,max_delays_ns,48.474
 kinglet_cal,period_ns,8.474
-kinglet_cal,power_mw,168.952
-kinglet_cal,setup_slack_ns,-0.519438
+kinglet_cal,power_mw,168.236
+kinglet_cal,setup_slack_ns,0.354184
 kinglet_cal,synth_cells,6308
 kinglet_cal,timed_endpoints,11749
-kinglet_cal,wire_length_um,1.54731e+06
+kinglet_cal,wire_length_um,1.51408e+06

@@ -13,75 +13,78 @@ BIST, resets and clock gating.
 
 ![Routed top level with its four lanes](runs/kinglet_cal_route.png)
 
-**Status: not signed off.** RTL freeze is declared at commit f39df42, the
-first whose RTL passes the bench, gate simulation from random starts,
-coverage and mutants at the top. From there an RTL change needs a reason from
-a report, a review or a failing test, written in its commit. The layouts and
-sign-off figures below were built from the RTL before that commit, which
-opened the lane's clock gates during reset, so both levels must be rebuilt
-from it (`make signoff`) before their figures stand for the frozen RTL. The lane passes every layout, deck and timing
-check and stays open on one testbench bar (mutants). The top is routed to GDS
-and its sign-off run fails on the items listed under *Open items*.
+**Status: both levels give SIGNOFF PASS** on the layouts rebuilt from the
+frozen RTL (commit ef729dd, runs in `runs/signoff.csv`), and the project's
+own checks pass on them. RTL freeze is declared at commit f39df42, the first
+whose RTL passes the bench, gate simulation from random starts, coverage and
+mutants at the top. From there an RTL change needs a reason from a report, a
+review or a failing test, written in its commit. No RTL has changed since.
+`make signoff` from a clean clone of ef729dd is the release check of this
+state; its outcome is given under *Open items*.
 
 ## Targets and results
 
-Figures are from the sign-off runs recorded in `runs/signoff.csv` and the
-run records in `runs/`. The lane's full sign-off run is on its ECO database
-of commit 900a9c6 (record 8ba3dc2). The top's timing, layout and logic
-groups were run on its ECO database of commit 2f1e6db. Its decks, bench,
-coverage, mutants and gate simulation come from the full run on the first
-ECO pass (`top-eco-first` in `runs/runs.csv`), since no full run was made on
-the final ECO database.
+The lane figures are from its full sign-off run on its ECO database at
+commit ef729dd (`signoff run signoff/kcal_lane.toml -j 4`, SIGNOFF PASS).
+The top figures are from its full run with `--record` on its ECO database of
+the same commit (SIGNOFF PASS). The run record of the rebuild is
+`runs/kinglet_cal_rebuild.rst`.
 
 | Target | Required | Lane | Top |
 |---|---|---|---|
-| Setup slack, slow corner, func and mbist | >= 0 | +0.309 ns | **-0.519 ns** (`m_axis_tready` to the stream registers, 124 endpoints) |
-| Setup slack, shift | >= 0 | +19.51 ns | met (+17.50 ns on the first ECO pass) |
-| Hold slack, fast corner, every mode | >= 0 | +0.050 ns | +0.005 ns |
-| Static IR drop at full load | 0.3% lane, 1.3% top | 0.044% | 1.12% (13.47 mV at 169.0 mW) |
-| DRC (kit deck, no waiver) | 0 | 0 | **4** (Slt.c.TM1 on the ring sides) |
-| LVS, equivalence, crossings | clean | clean | clean |
-| Router violations | 0 | 0 | 0 |
-| Clock slew at typical | <= 150 ps | 74.8 ps | met |
-| Slew and capacitance | Liberty's limits | met | **1 slew pin and 1 capacitance pin over** |
+| Setup slack, slow corner, every mode | >= 0 | +0.238 ns | +0.354 ns |
+| Hold slack, fast corner, every mode | >= 0 | +0.050 ns | +0.080 ns |
+| Static IR drop at full load | 0.3% lane, 1.3% top | 0.045% | 1.28% (15.40 mV at 168.2 mW) |
+| DRC (kit deck, no waiver), LVS, equivalence, crossings | clean | clean | clean |
+| Antenna, routing, grid, placement | pass | pass | pass |
+| Clock slew at typical | <= 150 ps | 69.7 ps | 97.1 ps |
+| Port-register skew (level's own mean) | 500 ps with macros | 156 ps | 305 ps |
+| Slew, capacitance and fanout | Liberty's and the SDC's limits | met | met |
 | Burst of 2,048 samples | 512 cycles | | 512 (`bench_burst_cycles`) |
 | Input to output latency | <= 14 cycles | | 11 at full load, 14 at most in any run |
-| Flops behind clock gates | >= 90% | 98.7% | 98.3% of the top's own, 98.6% overall (final netlist) |
-| Idle standard-cell power | <= 15% of full load | | 4.8% (final netlist) |
-| One-lane load | <= 40% of full load | | 28.9% cells, 27.1% total (final netlist) |
-| SRAMs selected in idle, off-lane in one-lane load | none | | none (final netlist) |
-| Scan shift through all 15 chains, four-state reset, BIST on the netlist | pass | pass | pass (final netlist) |
-| Flat timing, every mode, slow and fast | >= 0 | | **-0.074 ns setup, -0.069 ns hold** (first ECO pass) |
-| Gate simulation from random starts | every run passes | | 22 of 22 on the synthesized and final netlists with the RTL of f39df42 (18 of 22 failed before) |
-| Line and branch coverage | >= 90% | | 100% and 99.2% |
-| Mutants caught (all, control) | 85%, 70% | **83.3%** (25 of 30) | 29 of 30, 18 of 20 |
-| Cells (synthesized, planned 16,000 and 11,000) | | 14,253 | 6,308 |
-| Full-load power (typical corner, workload run) | | 36.5 mW | 169.0 mW, most of it in the four lanes |
+| Line and branch coverage | >= 90% | 100% and 99.0% | 100% and 99.2% |
+| Mutants caught (all, control) | 85%, 70% | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 |
+| Gate simulation from random starts | every run passes | 22 of 22 | 22 of 22 |
+| Flat timing, every mode, slow and fast | >= 0 | | setup +0.156 ns, hold +0.033 ns |
+| Flat clock tree: port registers from the flat mean, SRAMs before their read registers | 500 ps, <= 0 | | +0.340 ns, -0.182 ns (pass) |
+| TopMetal2 wide-line spacing (TM2.bR) | >= 5 um | | 5.00 um, 0 pairs under (floorplan database and GDS) |
+| Flops behind clock gates | >= 90% | 98.7% | 98.3% of the top's own, 98.6% overall |
+| Idle standard-cell power | <= 15% of full load | | 4.8% |
+| One-lane load | <= 40% of full load | | 28.7% cells, 26.9% total |
+| SRAMs selected in idle, off-lane in one-lane load | none | | none |
+| Scan shift through all 15 chains, four-state reset, BIST on the netlist | pass | pass | pass (BIST done after 10,264 cycles, no fail) |
+| Cells (synthesized, planned 16,000 and 11,000) | | 14,272 | 6,308 |
+| Full-load power (typical corner, workload run) | | 36.4 mW | 168.2 mW, 145.7 mW of it in the four lanes |
 
-The power ratios, the clock-gate share, the SRAM selects, scan shift,
-four-state reset and BIST rows are the project's own netlist checks
-(`make netlist-checks`) on the final ECO netlists of both levels with their
-extracted parasitics, at the typical corner. Flat timing is
-`runs/flat_timing.rst`.
+The lane's mutant figures count its lane-level bench (`tb/kcal_lane_tb.sv`),
+an extra bench of its sign-off, which does not count at a release. The top
+bench alone catches the same 26 of 30 and 14 of 20 lane mutants (see
+`runs/kcal_lane_signoff.rst`). Flat timing (`make flat-timing`) and the flat
+clock tree (`make clock-tree`, `runs/clock_tree.rst`) read both levels'
+final netlists and sign-off extractions, each lane by its instance path. The
+power ratios, clock-gate share, SRAM selects, scan shift, four-state reset
+and BIST rows are the project's netlist checks (`make netlist-checks`) on
+the final ECO netlists at the typical corner. Each own check was also seen
+to fail on its deliberate fault (`make netlist-faults`, `make
+clock-tree-fault`, `make top-tm2-gds-fault`) on the same databases.
 
 ## Open items
 
-Each stands in `signoff/pending` with its figure.
-
-- Lane mutants: 25 of 30 caught where 26 are needed. The survivors need
-  better tests in the top testbench.
-- Both levels' layouts predate the RTL freeze commit and must be rebuilt.
-- Top setup: `m_axis_tready` (4.2 ns outside) to the output register and
-  skid buffer misses by 0.519 ns at the slow corner after the ECO. The first
-  ECO pass missed by 0.154 ns.
-- Top DRC: the 57 um TopMetal1 sides of the ring break the 30 um slit rule
-  (Slt.c.TM1). They must be split into strips under 30 um, which needs a new
-  floorplan run.
-- Top slew and capacitance: one pin each, just over the limit.
-- The top's level check waits for the lane's sign-off.
-- Flat timing across the hierarchy (`make flat-timing`) reads -0.074 ns of
-  setup and -0.069 ns of hold (sample inputs at the fast corner) on the first
-  ECO pass, which the top's own run does not see.
+- `make signoff` from a clean clone of ef729dd was still running when this README was written; its outcome is in the commit that follows.
+- The lane's extra bench does not count at a release. Without it the lane's
+  mutant figures rest on the top bench alone, which also reaches 26 of 30
+  and 14 of 20 with the bench SRAM model.
+- Survivors left in the lane draw (reset of the BIST checker register, the
+  tap product's reset retiming, the state read select, the lane root-gate
+  enable terms, the gain and M1 read gates) change only power or nothing
+  at the lane's ports under the stated modes.
+- A state table read can meet a write-back of the same word on one edge in
+  a lane (a read waits for a free port A only), although the interface says
+  that a read and a write never meet at one address on the same edge. No
+  test reaches it, the specification does not state the result, and the RTL
+  is unchanged.
+- The top IR drop is 1.28% against its 1.3% share, with the taps on the
+  outer of the two ring strips of each net.
 
 ## Building
 
@@ -96,9 +99,11 @@ folder outside the checkout first, since the flows write several gigabytes.
 | `make bench` | The self-checking testbench (eleven runs) through `signoff --only lock,design,bench` |
 | `make lane-eco lane-views` | The lane from RTL to its ECO'd GDS and its LEF and Liberty views |
 | `make top-eco` | The top on the lane views, to its ECO'd GDS |
-| `make signoff` | Every level from a clean checkout, then `signoff run` on both levels, flat timing and the netlist checks |
+| `make signoff` | Every level from a clean checkout, then `signoff run --record` on both levels and the own checks; passes only on SIGNOFF PASS at both levels |
 | `make netlist-checks` | Four-state reset, scan shift, memory BIST, clock gating, SRAM selects and power ratios on the final netlists |
 | `make flat-timing` | Flat timing of the top with each lane by its instance path, every mode at the slow and fast corners |
+| `make clock-tree` | Flat clock insertion delay, port-register offsets and SRAM clock order (`make clock-tree-fault` shows it fail) |
+| `make top-tm2-gds` | TM2.bR on the top GDS (`make top-tm2-gds-fault` shows it fail) |
 
 Stages rerun when the content of their inputs changes, not their dates.
 
@@ -108,10 +113,10 @@ Stages rerun when the content of their inputs changes, not their dates.
 |---|---|
 | `rtl/` | SystemVerilog, one module per file, with the SRAM, clock-gate and synchronizer wrappers |
 | `model/` | Bit-exact reference model |
-| `tb/` | Top-level testbench and SRAM fault models |
+| `tb/` | Top-level testbench, lane-level testbench and SRAM models |
 | `constraints/` | SDC per level and mode |
 | `flow/lane/`, `flow/top/` | ORFS configurations, hook scripts and make rules |
-| `flow/checks/` | Floorplan and scan check, flat timing |
+| `flow/checks/` | Floorplan and scan check, flat timing, flat clock tree, TM2.bR on the GDS |
 | `tests/netlist/` | Netlist checks and their deliberate faults (in `tests/cases/`) |
 | `signoff/` | Sign-off configurations, locked limits and open items |
 | `doc/` | Specification, interface, design review |
