@@ -426,6 +426,21 @@ A macro is selected only for a valid sample, an upload access, a state clear
 or a BIST operation, so no macro is selected in idle and an off-lane macro is
 never selected in one-lane load.
 
+Clock tree
+----------
+
+Each lane builds its own tree behind its root gate, and its SRAMs are
+clocked ahead of their read-data registers. The top's tree takes each
+lane's clock pin with the insertion delay of the lane's Liberty view, which
+lines the top's registers up with the lane's latest register. Buffers at
+each lane clock pin then bring the lane registers' mean latency, which the
+lane writes beside its views, within 0.05 ns of the mean of the top's
+registers, so port budgets count from the same mean in the top's own timing
+and in flat timing. The stream's two clock gates are delayed until their
+registers sit 0.2 to 0.3 ns after the mean, because ``m_axis_tready`` must
+reach about 250 of them within its 4.2 ns budget. Port registers must stay
+within 0.5 ns of the mean.
+
 Floorplan
 ---------
 
