@@ -23,3 +23,4 @@ top-lane-align,kinglet_cal,eco,b3edc5d,-0.108,-0.397,0.080,,,,"lane clock pins a
 top-ready-hold,kinglet_cal,eco,56502ce,0.609,0,0.079,,,,"ready nets kept out of hold repair; 1 capacitance pin at 310.8 fF; slack, electrical and clocks only"
 top-final,kinglet_cal,signoff,ef729dd,0.354,0,0.080,,0,186950,"ECO buffers loads over 1.8 ns; SIGNOFF PASS; IR 1.28%; flat timing, flat clock tree and netlist checks pass"
 lane-final,kcal_lane,signoff,ef729dd,0.238,0,0.050,,0,268790,"lane SRAMs by the bench model and the lane-level extra bench; SIGNOFF PASS, mutants 26 of 30 and 14 of 20"
+make-signoff-clean,both,signoff,ef729dd,0.354,0,0.080,,0,186950,"make signoff on a clean clone in 86 minutes: both levels rebuilt to ECO GDS, SIGNOFF PASS at both levels with --record (lane +0.238 ns setup, +0.050 ns hold), every own check and fault case passes; figures equal the development runs"

@@ -7,18 +7,18 @@ kcal_lane,bench_one_lane_end_ns,125797
 kcal_lane,bench_one_lane_start_ns,116865
 kcal_lane,bench_workload_end_ns,454300
 kcal_lane,bench_workload_start_ns,449706
-kcal_lane,cell_area_um2,268589
+kcal_lane,cell_area_um2,268789
 kcal_lane,core_area_um2,1.14777e+06
 kcal_lane,die_area_um2,1.1668e+06
 kcal_lane,excepted_endpoints,0
 kcal_lane,exceptions,9
-kcal_lane,hold_slack_ns,0.050281
+kcal_lane,hold_slack_ns,0.04979
 kcal_lane,period_ns,8.474
-kcal_lane,power_mw,36.5318
-kcal_lane,setup_slack_ns,0.308786
-kcal_lane,synth_cells,14253
-kcal_lane,timed_endpoints,18409
-kcal_lane,wire_length_um,815068
+kcal_lane,power_mw,36.435
+kcal_lane,setup_slack_ns,0.238484
+kcal_lane,synth_cells,14272
+kcal_lane,timed_endpoints,18512
+kcal_lane,wire_length_um,812978
 kinglet_cal,bench_burst_cycles,512
 kinglet_cal,bench_idle_end_ns,17923
 kinglet_cal,bench_idle_start_ns,975

@@ -19,8 +19,11 @@ own checks pass on them. RTL freeze is declared at commit f39df42, the first
 whose RTL passes the bench, gate simulation from random starts, coverage and
 mutants at the top. From there an RTL change needs a reason from a report, a
 review or a failing test, written in its commit. No RTL has changed since.
-`make signoff` from a clean clone of ef729dd is the release check of this
-state; its outcome is given under *Open items*.
+`make signoff` on a clean clone of ef729dd rebuilt both levels from RTL to
+their ECO'd GDS, gave SIGNOFF PASS at both levels with `--record` (the
+figures in `runs/signoff.csv` are from that run), and passed every own check
+and its fault case, in 86 minutes on this machine. Its figures equal those
+of the development runs below.
 
 ## Targets and results
 
@@ -70,7 +73,6 @@ clock-tree-fault`, `make top-tm2-gds-fault`) on the same databases.
 
 ## Open items
 
-- `make signoff` from a clean clone of ef729dd was still running when this README was written; its outcome is in the commit that follows.
 - The lane's extra bench does not count at a release. Without it the lane's
   mutant figures rest on the top bench alone, which also reaches 26 of 30
   and 14 of 20 with the bench SRAM model.
