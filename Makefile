@@ -13,6 +13,8 @@ all: bench
 -include flow/lane/rules.mk
 -include flow/top/rules.mk
 -include tests/netlist/rules.mk
+-include flow/checks/rules.mk
+-include flow/handoff/rules.mk
 
 # Testbench on the RTL
 bench:
@@ -30,7 +32,7 @@ clean:
 
 # Floorplan and scan targets of the placed lane, and the same check on a
 # deliberately damaged copy, which must fail
-LANE_PLACED = build/kcal_lane/results/ihp-sg13g2/kcal_lane/base/3_place.odb
+LANE_PLACED = $(LANE_RESULTS)/3_place.odb
 
 check-floorplan-lane: lane-place
 	LEVEL=kcal_lane ODB=$(LANE_PLACED) CONFIG=flow/lane/config.mk openroad -exit -no_init flow/checks/check_floorplan.tcl

@@ -33,3 +33,9 @@ uncertainty_ns = [0.05, 0.25]
 [[timing.clock]]
 name = "*"
 uncertainty_ns = [0.05, 0.25]
+
+# Outline fixed at RTL freeze: 1599.36 x 729.54 um, two 512x64 macros side
+# by side on the outer edge and 54% utilization with the state macro
+[[goal]]
+figure = "die_area_um2"
+max = 1167000

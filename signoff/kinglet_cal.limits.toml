@@ -100,3 +100,9 @@ max = 512
 [[goal]]
 figure = "bench_latency_cycles"
 max = 14
+
+# Outline fixed at RTL freeze: 3479.52 x 1750.14 um, two rows of two lanes
+# on either side of the spine, 40 um channel, ring margins
+[[goal]]
+figure = "die_area_um2"
+max = 6090000

@@ -1,6 +1,6 @@
 # Kinglet-CAL lane partition flow
 
-LANE_WORK := build/kcal_lane
+LANE_WORK ?= build/kcal_lane
 LANE_STAMPS := $(LANE_WORK)/stamps
 LANE_RESULTS := $(LANE_WORK)/results/ihp-sg13g2/kcal_lane/base
 LANE_VIEWS := $(LANE_WORK)/views
