@@ -1,11 +1,8 @@
 # Deliberate test fault for the floorplan check
-#
-# Turns the state macro of a placed lane the wrong way up and moves one
-# lane pin to the north edge, then writes the damaged copy to BAD_ODB. The
-# floorplan check must fail on it.
 
 read_db $::env(ODB)
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
 # Turn the state macro
 foreach inst [$block getInsts] {
@@ -16,20 +13,41 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Move the first signal pin to the north edge
-set die [$block getDieArea]
+# Redraw a pin's only shape, shifted by dx and dy
+proc move_pin {bterm dx dy} {
+  set pin [lindex [$bterm getBPins] 0]
+  set box [lindex [$pin getBoxes] 0]
+  set layer [$box getTechLayer]
+  set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  odb::dbBox_destroy $box
+  lassign $corners x0 y0 x1 y1
+  odb::dbBox_create $pin $layer [expr {$x0 + $dx}] [expr {$y0 + $dy}] [expr {$x1 + $dx}] [expr {$y1 + $dy}]
+}
+
+# Collect the signal ports
+set signals {}
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] eq "SIGNAL"} {
-    foreach pin [$bterm getBPins] {
-      set box [lindex [$pin getBoxes] 0]
-      set height [expr {[$box yMax] - [$box yMin]}]
-      set layer [$box getTechLayer]
-      odb::dbBox_destroy $box
-      odb::dbBox_create $pin $layer [$box xMin] [expr {[$die yMax] - $height}] [$box xMax] [$die yMax]
-    }
-    puts "moved [$bterm getName] to the north edge"
-    break
+    lappend signals $bterm
   }
 }
 
+# Move the first signal pin to the north edge
+set die [$block getDieArea]
+set north [lindex $signals 0]
+set box [lindex [[lindex [$north getBPins] 0] getBoxes] 0]
+move_pin $north 0 [expr {[$die yMax] - [$box yMax]}]
+puts "moved [$north getName] to the north edge"
+
+# Slide the second signal pin three tracks east along its edge
+set slid [lindex $signals 1]
+set box [lindex [[lindex [$slid getBPins] 0] getBoxes] 0]
+set grid [$block findTrackGrid [$box getTechLayer]]
+set step [lindex [$grid getGridPatternX 0] 2]
+set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+move_pin $slid [expr {3 * $step}] 0
+puts [format "slid %s three tracks east along the south edge, x %.2f um to %.2f um" \
+  [$slid getName] $x [expr {$x + 3.0 * $step / $dbu}]]
+
+# Write the damaged copy, on which the floorplan check must fail
 write_db $::env(BAD_ODB)

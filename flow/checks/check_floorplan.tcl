@@ -234,6 +234,38 @@ if {$level eq "kcal_lane"} {
   report_check keep_outs [expr {$intruders == 0}] "$intruders cells within 10 um of a macro"
 
   check_pin_sides {* south}
+
+  # Hold every port to the pin plan that the placer used
+  source [file join [file dirname [info script]] ../lane/pin_plan.tcl]
+  if {[catch {lane_pin_plan $block} plan]} {
+    report_check pin_plan 0 "no plan: $plan"
+  } else {
+    set moved 0
+    foreach entry $plan {
+      lassign $entry name group planned_x
+      set pins [[$block findBTerm $name] getBPins]
+      set boxes [concat {*}[lmap pin $pins {$pin getBoxes}]]
+      if {[llength $pins] != 1 || [llength $boxes] != 1} {
+        report_check pin_plan 0 "$name ($group): [llength $pins] pins with [llength $boxes] shapes, planned one"
+        incr moved
+        continue
+      }
+      set box [lindex $boxes 0]
+      set x [expr {([$box xMin] + [$box xMax]) / 2 / double($dbu)}]
+      set side [box_side [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+        [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+      set layer [[$box getTechLayer] getName]
+      set status [[lindex $pins 0] getPlacementStatus]
+      if {abs($x - $planned_x) > 0.5 / $dbu || $side ne $::lane_pin_edge || $layer ne $::lane_pin_layer || $status ne "FIRM"} {
+        report_check pin_plan 0 [format "%s (%s): x %.2f um on %s at the %s edge, %s; planned x %.2f um on %s at the %s edge, FIRM" \
+          $name $group $x $layer $side $status $planned_x $::lane_pin_layer $::lane_pin_edge]
+        incr moved
+      }
+    }
+    report_check pin_plan [expr {$moved == 0 && [llength $plan] > 0}] \
+      [format "%d of %d ports at their planned place (%s edge, %s, %.2f um pitch, fixed)" \
+        [expr {[llength $plan] - $moved}] [llength $plan] $::lane_pin_edge $::lane_pin_layer $::lane_pin_pitch]
+  }
   set chain_ports 3
   set top_layer Metal5
 } else {
