@@ -456,6 +456,67 @@ The read-data registers are placed in strips along the pin rows, and every
 lane port is on the spine edge. The macros keep 10.56 um and 11.34 um free of
 rows around them.
 
+The lane pins are placed by a script at positions that it computes from each
+port's interface group and bit index, and they are fixed before the io placer
+runs, so that a netlist change cannot move them under the top. Every signal
+port is on the south edge, which faces the spine in all four instances, on
+Metal4 at a pitch of 1.92 um. That is every fourth track of the 0.48 um grid,
+which leaves three tracks free between neighbours for the lane's own vertical
+wires. Every lane origin at the top is a multiple of 0.48 um, so each pin is on
+a Metal4 track of the top as well. Samples are placed toward the west, where
+the top's input distribution is, and results toward the east, where the packer
+is. The results sit next to the state macro, whose write data comes from the
+same result register, and their first position puts the last of the 32 result
+ports on the last pitch position before the keep-out. The sample group keeps
+the centre that the io placer had chosen for it (about 512 um), and the control
+group is centred in the gap between them. Inside a group the ports follow the
+order of the name patterns below, then bus name, then bit index from bit 0
+eastward.
+
+.. list-table:: Lane pin plan
+   :header-rows: 1
+
+   * - Group
+     - Edge
+     - Layer
+     - x range (um)
+     - Pitch (um)
+     - Order, west to east
+   * - Samples
+     - south
+     - Metal4
+     - 483.84 to 541.44 (31 ports)
+     - 1.92
+     - ``in_*``, ``cfg_*``
+   * - Control
+     - south
+     - Metal4
+     - 748.80 to 900.48 (80 ports)
+     - 1.92
+     - BIST (``bist_*``, ``mbist_en``), upload (``up_*``), clock and reset
+       (``clk``, ``clk_en``, ``rst_n``), test (``test_mode``, ``scan_en``,
+       ``scan_in``, ``scan_out``)
+   * - Results
+     - south
+     - Metal4
+     - 1111.68 to 1171.20 (32 ports)
+     - 1.92
+     - ``out_*``
+   * - Keep-out
+     - south
+     - all
+     - 1171.95 to 1599.36
+     -
+     - no pins, from 20 um west of the state macro to the east corner
+
+The first position of each group is fixed, and the last follows from its
+port count (the counts above are those of the current netlist). If you add a
+lane port, give it a name that one of the patterns matches. The pin script
+stops with an error on a port in no group, on a group that runs into the next
+one or into the keep-out, and on a position off the tracks. The floorplan
+check computes the same plan and fails on every port that is not at its
+position, edge and layer or is not fixed.
+
 .. list-table:: Top outline
    :header-rows: 1
 
