@@ -120,6 +120,18 @@ top-ir: $(TOP_STAMPS)/place.done
 	  TOP_IR_STAGE=$(TOP_IR_STAGE) TOP_IR_LANE_MW=$(TOP_IR_LANE_MW) TOP_IR_VCD=$(TOP_IR_VCD) \
 	  TOP_IR_SCOPE=kinglet_cal_workload_tb/dut
 
+# Static IR map of the routed top from its sign-off run: worst drop by
+# region, at the cell and lane pins, with each lane at its own run's power.
+# Give IR_IDEAL a list of layers to see how much of the drop each carries.
+TOP_IR_MAP_OUT ?= build/checks/ir_map
+top-ir-map:
+	@mkdir -p $(TOP_IR_MAP_OUT)
+	lane_mw=$$(python3 -c "import json; print(json.load(open('build/signoff/kcal_lane/report.json'))['figures']['power_mw'])") && \
+	IR_ODB=build/signoff/kinglet_cal/layout/final.odb IR_POWER=build/signoff/kinglet_cal/power/instances.tsv \
+	  IR_LANE_MW=$$lane_mw IR_OUT=$(TOP_IR_MAP_OUT) \
+	  openroad -no_init -threads 4 -exit flow/top/ir_routed.tcl > $(TOP_IR_MAP_OUT)/ir_map.log 2>&1
+	grep "^IR map: V" $(TOP_IR_MAP_OUT)/ir_map.log
+
 # TM2.bR on the supply wiring
 top-tm2: $(TOP_STAMPS)/floorplan.done
 	$(TOP_ORFS) run RUN_SCRIPT=flow/top/tm2_spacing.tcl RUN_LOG_NAME_STEM=tm2_spacing TOP_TM2_STAGE=2_floorplan
@@ -169,5 +181,5 @@ top-early: netlist-synth
 	  --out $(TOP_EARLY_OUT) -j $(TOP_THREADS)
 endif
 
-.PHONY: top-congestion top-ir top-tm2 top-tm2-gds top-tm2-gds-fault top-pictures top-early FORCE
+.PHONY: top-congestion top-ir top-ir-map top-tm2 top-tm2-gds top-tm2-gds-fault top-pictures top-early FORCE
 FORCE:
