@@ -5,6 +5,9 @@ export TMPDIR ?= /tmp
 BUILD := build
 SIGNOFF_JOBS ?= 8
 
+# Flags of the full sign-off runs: add --release for a release
+SIGNOFF_FLAGS ?= --record
+
 .PHONY: all bench mutants coverage test check-floorplan-lane check-floorplan-fault early-lane signoff clean
 
 all: bench
@@ -110,8 +113,8 @@ signoff:
 	$(MAKE) lane-eco lane-views
 	$(MAKE) top-eco
 	@mkdir -p $(BUILD)/signoff
-	signoff run signoff/kcal_lane.toml --record --out $(BUILD)/signoff/kcal_lane -j $(SIGNOFF_JOBS) | tee $(BUILD)/signoff/kcal_lane.log
-	signoff run signoff/kinglet_cal.toml --record --out $(BUILD)/signoff/kinglet_cal -j $(SIGNOFF_JOBS) | tee $(BUILD)/signoff/kinglet_cal.log
+	signoff run signoff/kcal_lane.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/kcal_lane -j $(SIGNOFF_JOBS) | tee $(BUILD)/signoff/kcal_lane.log
+	signoff run signoff/kinglet_cal.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/kinglet_cal -j $(SIGNOFF_JOBS) | tee $(BUILD)/signoff/kinglet_cal.log
 	$(MAKE) -k flat-timing clock-tree clock-tree-fault netlist-checks netlist-faults top-tm2 top-tm2-gds top-tm2-gds-fault
 	tail -n 1 $(BUILD)/signoff/kcal_lane.log | grep -q "^SIGNOFF PASS"
 	tail -n 1 $(BUILD)/signoff/kinglet_cal.log | grep -q "^SIGNOFF PASS"
