@@ -74,7 +74,8 @@
       "+test=bist +seed=8",
       "+test=errors +seed=9",
       "+test=resets +seed=10",
-      "+test=burst_end +seed=11"
+      "+test=burst_end +seed=11",
+      "+test=state_read +seed=12"
     ]
   },
   "spec": "doc/plan.rst",

@@ -236,6 +236,46 @@ package kcal_model_pkg;
       commit(32'h7fffffff);
     endfunction
 
+    // State word of an entry before and after one more legal sample on it.
+    // It commits every write, so call it only while the lane is idle.
+    function bit state_around(
+      input  logic [15:0]   sample,
+      input  int            strip,
+      input  int            cell_tag,
+      input  bit            retention_en,
+      input  bit [NTAP-1:0] tap_en,
+      output logic [15:0]   old_word,
+      output logic [15:0]   new_word
+    );
+      int entry;
+      int stage;
+      int operand_history[NTAP];
+      bit known;
+      bit saturated;
+
+      commit_all();
+      entry = strip * 16 + cell_tag;
+      stage = int'(sample[15:14]);
+      old_word = 16'(state[entry]);
+      new_word = old_word;
+      if (stage == 3) begin
+        return 0;
+      end
+      known = pedestal_known[entry][stage] && gain_known[entry][stage] && state_known[entry];
+      if (retention_en) begin
+        known &= retention_known[entry];
+      end
+      for (int t = 0; t < NTAP; t++) begin
+        operand_history[t] = history[strip][t];
+        if (tap_en[t]) begin
+          known &= history_known[strip][t];
+        end
+      end
+      charge_of(int'(sample[13:0]), pedestal[entry][stage], gain[entry][stage], retention[entry], state[entry],
+                retention_en, taps, operand_history, tap_en, new_word, saturated);
+      return known;
+    endfunction
+
     function void process(
       input int            edge_in,
       input logic [15:0]   sample,

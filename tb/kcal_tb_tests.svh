@@ -1310,12 +1310,157 @@
     end
   endtask
 
+  // State reads that meet the write-back of a sample of the same cell
+  task automatic test_state_read();
+    int lanes[2];
+    int first_start;
+    int last_start;
+    int longest_train;
+
+    lanes[0] = 0;
+    lanes[1] = $urandom_range(1, 3);
+    progress($sformatf("loading lanes %0d and %0d", lanes[0], lanes[1]));
+    prepare_lanes(4'((1 << lanes[0]) | (1 << lanes[1])), 6, 2, 3'b111, 10, PROFILE_REALISTIC);
+
+    // A sample that enters L0 on edge 1 is read on port A on edge 2 and
+    // written back on port B on edge 8. A read that waits behind a train of
+    // n samples, the target first, finds port A free on edge n + 2, so trains
+    // of 1 to 10 samples put it from five edges before the write-back to four
+    // after it. Only a command that reaches the lane on the edge before the
+    // target enters L0 waits behind the train. An earlier train makes the top
+    // hold the command until the lane is idle, and a later one lets the read
+    // go first. The register-port latency in core cycles is not specified.
+    // Here that command lands at start 4, so starts 2 to 6 are swept, and the
+    // run fails if no start held the read behind the train.
+    first_start = 2;
+    last_start = 6;
+    longest_train = 10;
+    progress($sformatf("reads give the word before (b) or after (a) the sample, trains of 1 to %0d samples", longest_train));
+
+    foreach (lanes[i]) begin
+      int lane;
+      lane = lanes[i];
+      for (int target = 0; target < 3; target++) begin
+        int strip;
+        int cell_tag;
+        int entry;
+        int others[$];
+        logic [15:0] address;
+        bit held;
+
+        strip = lane_strips[lane][target];
+        cell_tag = lane_cells[lane][target % 2];
+        entry = strip * 16 + cell_tag;
+        address = table_address(lane, TABLE_STATE, entry, 0);
+        foreach (lane_strips[lane][k]) begin
+          if (k != target) begin
+            others.push_back(lane_strips[lane][k]);
+          end
+        end
+        held = 0;
+
+        for (int start = first_start; start <= last_start; start++) begin
+          string reads;
+          bit early;
+          reads = "";
+          for (int length = 1; length <= longest_train; length++) begin
+            cycle_t plan[$];
+            logic [15:0] sample;
+            logic [15:0] old_word;
+            logic [15:0] new_word;
+            logic [31:0] value;
+            logic [31:0] wanted;
+            bit known;
+            int tries;
+
+            // Load a state word that the sample's result replaces
+            reg_write(address, 32'(16'($urandom)));
+            tries = 0;
+            do begin
+              sample = {2'($urandom_range(0, 2)), 14'($urandom_range(0, 16383))};
+              known = model.lanes[lane].state_around(sample, strip, cell_tag, model.retention_en, model.tap_en, old_word,
+                                                     new_word);
+              tries++;
+            end while (known && (new_word == old_word || new_word == ~old_word) && tries < 20);
+            if (!known || new_word == old_word || new_word == ~old_word) begin
+              fail($sformatf("no sample on lane %0d entry %0d changes its state word 0x%04h", lane, entry, old_word));
+            end
+
+            // Send the target first, then samples of the other strips
+            for (int k = 0; k < length; k++) begin
+              cycle_t cycle;
+              cycle = empty_cycle();
+              if (k == 0) begin
+                put_sample(cycle, $urandom_range(0, 3), lane, strip, cell_tag, int'(sample[15:14]), int'(sample[13:0]));
+              end else begin
+                put_sample(cycle, $urandom_range(0, 3), lane, others[(k - 1) % others.size()],
+                           lane_cells[lane][$urandom_range(0, 1)], $urandom_range(0, 2), $urandom_range(0, 16383));
+              end
+              plan.push_back(cycle);
+              plan_cycle++;
+            end
+            idle(16);
+
+            fork
+              reg_read(address, value);
+              begin
+                @(posedge reg_req);
+                @(posedge reg_clk);
+                @(posedge reg_clk);
+                @(posedge clk);
+                idle(start);
+                play(plan);
+              end
+            join
+            drain();
+
+            // Exactly the word before or after the sample
+            if (value === {16'b0, old_word}) begin
+              reads = {reads, "b"};
+            end else if (value === {16'b0, new_word}) begin
+              reads = {reads, "a"};
+            end else begin
+              reads = {reads, "x"};
+              fail($sformatf("state read of lane %0d entry %0d behind %0d samples from start %0d gave 0x%08h, %s",
+                             lane, entry, length, start, value,
+                             $sformatf("not the word before (0x%04h) or after (0x%04h) the sample", old_word, new_word)));
+            end
+            if (!model.expect_read(address, wanted) || wanted !== {16'b0, new_word}) begin
+              fail($sformatf("model state of lane %0d entry %0d is 0x%08h after the sample, not 0x%04h", lane, entry, wanted,
+                             new_word));
+            end
+          end
+          progress($sformatf("lane %0d strip %0d cell %0d, start %0d: %s", lane, strip, cell_tag, start, reads));
+
+          // Count a row as held when a train of two or more samples still
+          // leaves the word before and a longer one does not. A lone sample
+          // does not count, because the top can send the command on the edge
+          // after the crossbar sent the sample, before the lane's busy flag
+          // reaches it.
+          early = 0;
+          for (int k = 1; k < reads.len(); k++) begin
+            if (reads[k] == "b") begin
+              early = 1;
+            end else if (early) begin
+              held = 1;
+            end
+          end
+        end
+        if (!held) begin
+          fail($sformatf("no train held the state read of lane %0d entry %0d, so no read met the write-back", lane, entry));
+        end
+      end
+    end
+    check_status(0, 0, 0);
+    check_counters();
+  endtask
+
   // Each run has its own process, so that each coroutine stays small enough to compile
   initial begin
     @(run_start);
     case (test_name)
       "workload", "idle", "one_lane", "single_cell", "backpressure", "upload", "clear", "bist", "errors", "resets",
-      "burst_end": ;
+      "burst_end", "state_read": ;
       default: begin
         fail($sformatf("unknown test %s", test_name));
         -> run_done;
@@ -1407,6 +1552,14 @@
     @(run_start);
     if (test_name == "burst_end") begin
       test_burst_end();
+      -> run_done;
+    end
+  end
+
+  initial begin
+    @(run_start);
+    if (test_name == "state_read") begin
+      test_state_read();
       -> run_done;
     end
   end
