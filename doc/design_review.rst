@@ -3,9 +3,10 @@ Design review
 
 The plan was reviewed before design work by readers who had no part in it and
 who worked concrete cases through it. A second reading of the plan added the
-cases S1 to S3, and the specification work added K1 to K3. Each row gives the
-failing case as found, the fix in the plan or the specification, and the
-testbench run or flow run that covers it. Runs are named by their plusargs
+cases S1 to S3, the specification work added K1 to K3, and work after the RTL
+freeze added K4 and K5. Each row gives the failing case as found, the fix in
+the plan or the specification, and the testbench run or flow run that covers
+it. Runs are named by their plusargs
 (``test=NAME``) or by their record in ``runs/``.
 
 .. list-table::
@@ -150,6 +151,17 @@ testbench run or flow run that covers it. Runs are named by their plusargs
        TopMetal1 strips a net, under the 30 um that the kit allows without a
        slit (Slt.c.TM1).
      - Sign-off ``ir`` and ``drc`` of the top
+   * - K5
+     - high
+     - A state read waited only for a cycle without a sample read, so behind
+       a train of samples it could meet a sample's port B write-back of the
+       same word on one edge, where the macro's read data is undefined. The
+       bench SRAM model returned the inverted word (six errors at the sixth
+       sample behind the read, on the RTL of the freeze).
+     - A state read also waits for a cycle without a write-back. It returns
+       the word before or after the sample's write-back, and the interface
+       states that outcome.
+     - ``test=state_read``
    * - K3
      - medium
      - With one skid entry kept for the last word, the word already in

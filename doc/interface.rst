@@ -331,6 +331,10 @@ Where requests meet
        acknowledged after it is done.
    * - A state write and sample write-backs of the same cell
      - Order free: the state is the last of them to reach port B.
+   * - A state read and a sample of the same cell in flight
+     - Order free: the read returns the word before or after the sample's
+       write-back, never a mixed or undefined word. The read waits for a
+       cycle without a write-back on port B.
    * - A state clear and samples in flight
      - Samples that reached L0 before the lane accepted the clear are
        processed and written before the clear starts. Samples that reach the
@@ -502,9 +506,10 @@ other than 0, and every command while ``mbist_en`` is high are acknowledged
 on the next edge without a macro access. Writes return ``up_rdata`` of 0.
 
 A state write waits until port B has no write-back and port A has no sample
-read, so a read and a write never meet at one address on the same edge. A
-state read uses port A. Illegal samples select no macro, so an upload can use
-that cycle.
+read. A state read uses port A and waits until port A has no sample read and
+port B has no write-back. A read and a write therefore never meet at one
+address on the same edge, where the macro's read data is undefined. Illegal
+samples select no macro, so an upload can use that cycle.
 
 ``up_clear`` has no acknowledge. The clear has ended when ``up_clear_busy``
 falls. A clear command that arrives while a clear runs or while ``mbist_en``

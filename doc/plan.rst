@@ -291,8 +291,12 @@ coefficients and the state clear reach the lanes over one upload bus along the
 spine. Pedestal and gain words are written one 16-bit quarter at a time with
 the macro's bit mask. The lane arbitrates at its macro inputs, and a valid
 sample always wins: an upload access waits for the first cycle in which its
-macro port is free, and it is acknowledged after the access. The top also holds
-a table access back while the lane has samples in flight.
+macro port is free, and it is acknowledged after the access. A state access
+also waits for a cycle without a write-back on port B. The top holds a table
+access back while the crossbar sends its lane a sample and while the lane
+reports busy. That flag arrives two edges late, so a command can reach a lane
+whose last sample is still in the pipeline, and the lane's own arbitration
+then keeps the access off the ports that the sample uses.
 
 A state clear writes zero to all 512 state words and clears the strip
 histories. When a lane accepts a clear, it drops every new sample from that

@@ -89,10 +89,12 @@ module kcal_lane_upload
   assign local_command = mbist_en | register_command | ((access_table == 2'd2) & (access_quarter != 2'd0));
   assign finish_local = pending & local_command;
 
-  // Wait for a free port, since a sample always wins
+  // Wait for a free port, since a sample always wins. A state access also
+  // waits out every write-back, because a port A read that meets a port B
+  // write of its word returns undefined data.
   logic clear_busy;
 
-  assign port_free = ~sample_read & ~((access_table == 2'd2) & access_write & state_write);
+  assign port_free = ~sample_read & ~((access_table == 2'd2) & state_write);
   assign access = pending & ~local_command & ~clear_busy & port_free;
 
   // Follow the access to the read-data registers
