@@ -10,7 +10,7 @@ set ::lane_pin_pitch 1.92
 # at the west end of the spine and results the packer at the east end.
 set ::lane_pin_groups {
   sample 483.84 {in_* cfg_*}
-  control 748.80 {bist_* mbist_en up_* clk clk_en rst_n test_mode scan_en scan_in* scan_out*}
+  control 940.80 {bist_* mbist_en up_* clk clk_en rst_n test_mode scan_en scan_in* scan_out*}
   result 1111.68 {out_*}
 }
 
