@@ -472,10 +472,11 @@ the top's input distribution is, and results toward the east, where the packer
 is. The results sit next to the state macro, whose write data comes from the
 same result register, and their first position puts the last of the 32 result
 ports on the last pitch position before the keep-out. The sample group keeps
-the centre that the io placer had chosen for it (about 512 um), and the control
-group is centred in the gap between them. Inside a group the ports follow the
-order of the name patterns below, then bus name, then bit index from bit 0
-eastward.
+the centre that the io placer had chosen for it (about 512 um). The control
+group ends just west of the results, below the upload and clock logic, so that
+most of its ports connect to cells just above their pins. Inside a group the
+ports follow the order of the name patterns below, then bus name, then bit
+index from bit 0 eastward.
 
 .. list-table:: Lane pin plan
    :header-rows: 1
@@ -495,7 +496,7 @@ eastward.
    * - Control
      - south
      - Metal4
-     - 748.80 to 900.48 (80 ports)
+     - 940.80 to 1092.48 (80 ports)
      - 1.92
      - BIST (``bist_*``, ``mbist_en``), upload (``up_*``), clock and reset
        (``clk``, ``clk_en``, ``rst_n``), test (``test_mode``, ``scan_en``,
