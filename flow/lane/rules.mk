@@ -17,7 +17,7 @@ LANE_RTL = rtl/kcal_pkg.sv rtl/kcal_clock_gate.sv rtl/kcal_reset_sync.sv rtl/kca
 LANE_SYNTH_INPUTS = $(LANE_RTL) $(sort $(wildcard constraints/kcal_lane*.sdc)) flow/lane/config.mk
 LANE_FLOORPLAN_INPUTS = flow/lane/tracks.tcl flow/lane/fastroute.tcl flow/lane/scan_replace.tcl \
   flow/lane/macros.tcl flow/lane/rows.tcl flow/lane/pdn.tcl
-LANE_PLACE_INPUTS = flow/lane/scan_stitch.tcl flow/lane/pins.tcl flow/lane/place_repair.tcl
+LANE_PLACE_INPUTS = flow/lane/scan_stitch.tcl flow/lane/pin_plan.tcl flow/lane/pins.tcl flow/lane/place_repair.tcl
 LANE_CTS_INPUTS = flow/lane/cts_pre.tcl flow/lane/cts_post.tcl
 LANE_GRT_INPUTS = flow/lane/grt_pre.tcl flow/lane/supplies.tcl
 LANE_ROUTE_INPUTS = flow/lane/supplies.tcl
