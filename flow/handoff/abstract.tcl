@@ -1,0 +1,66 @@
+# Top abstract with the supply taps as pins
+
+read_db $::env(HANDOFF_ODB)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set layer [[ord::get_db_tech] findLayer TopMetal2]
+
+# Read the taps from the sign-off configuration's power sources
+set handle [open $::env(HANDOFF_POWER_CONFIG)]
+set config [read $handle]
+close $handle
+
+# Each supply net keeps exactly its five taps as pins. The layout's own pins
+# cover the whole ring and strap grid, and a chip grid that joined them
+# elsewhere would not match the IR-drop run, which fed the taps alone.
+foreach net {VDD VSS} {
+  if {![regexp "sources\\.$net\\s*=\\s*(\\\[\\\[\[^=\]*)" $config -> sources]} {
+    error "handoff abstract: no power sources for $net"
+  }
+  set sources [string range $sources 0 [string first "\]\]" $sources]]
+  set taps [regexp -all -inline {\["(\w+)",\s*([-\d.]+),\s*([-\d.]+)\]} $sources]
+  if {[llength $taps] != 20} {
+    error "handoff abstract: $net has [expr {[llength $taps] / 4}] taps, not five"
+  }
+  set bterm [$block findBTerm $net]
+
+  # Size each tap to the width of the ring strip under it, in both directions
+  set pins {}
+  foreach {match tap_layer x y} $taps {
+    if {$tap_layer ne "TopMetal2"} {
+      error "handoff abstract: $net tap at $x $y is on $tap_layer"
+    }
+    set px [expr {round($x * $dbu)}]
+    set py [expr {round($y * $dbu)}]
+    set strip ""
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[$box getTechLayer] eq $layer && [$box xMin] <= $px && $px <= [$box xMax]
+            && [$box yMin] <= $py && $py <= [$box yMax] && [$box getDX] > [$box getDY]} {
+          set strip $box
+        }
+      }
+    }
+    if {$strip eq ""} {
+      error "handoff abstract: no $net TopMetal2 strip under the tap at $x $y"
+    }
+    set half [expr {[$strip getDY] / 2}]
+    lappend pins [list [expr {$px - $half}] [$strip yMin] [expr {$px + $half}] [$strip yMax]]
+    puts [format "handoff abstract: %s tap at %.2f %.2f, %.2f um square on TopMetal2" $net $x $y \
+      [expr {[$strip getDY] / double($dbu)}]]
+  }
+
+  # Replace the grid pins by the taps
+  foreach bpin [$bterm getBPins] {
+    odb::dbBPin_destroy $bpin
+  }
+  foreach pin $pins {
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin $layer {*}$pin
+    $bpin setPlacementStatus FIRM
+  }
+}
+
+# Write the abstract, every occupied layer blocked but for the pins
+write_abstract_lef -bloat_occupied_layers $::env(HANDOFF_LEF)
+puts "handoff abstract: wrote $::env(HANDOFF_LEF)"
