@@ -46,7 +46,7 @@ damaged copies, which it must fail.
        are not read there.
    * - Constraints
      - ``kinglet_cal_func.sdc``, ``_shift``, ``_mbist``
-     - each mode's constraints in one file, the shared file inlined and the
+     - each mode's constraints in one file, the common file inlined and the
        reference registers written out
      - Worst setup and hold slack at each corner against the project's own
        constraints, within 10 ps.

@@ -39,7 +39,7 @@ proc file_lines {path} {
   return $lines
 }
 
-# Inline the shared file and replace the mean-arrival helper by the
+# Inline the common file and replace the mean-arrival procedure by the
 # register it chose, so that the file stands alone
 set text [list "# Kinglet-CAL top, mode $mode, hand-off constraints" \
   "# Written by flow/handoff/write_sdc.tcl from constraints/kinglet_cal_$mode.sdc" \
@@ -49,8 +49,8 @@ foreach line [lrange [file_lines constraints/kinglet_cal_$mode.sdc] 1 end] {
     lappend text $line
     continue
   }
-  foreach shared [lrange [file_lines constraints/kinglet_cal_common.sdc] 1 end] {
-    if {[string match "source *sdc.tcl" $shared]} {
+  foreach common [lrange [file_lines constraints/kinglet_cal_common.sdc] 1 end] {
+    if {[string match "source *sdc.tcl" $common]} {
       while {[string match "#*" [lindex $text end]]} {
         set text [lrange $text 0 end-1]
       }
@@ -59,17 +59,17 @@ foreach line [lrange [file_lines constraints/kinglet_cal_$mode.sdc] 1 end] {
         "# that clock's mean arrival at the slow, typical and fast corners"
       continue
     }
-    if {$shared eq "" && [lindex $text end] eq ""} {
+    if {$common eq "" && [lindex $text end] eq ""} {
       continue
     }
-    if {[regexp {^(.*)\[at_mean_arrival (\S+)\](.*)$} $shared -> before clock after]} {
-      set shared "$before\[list -clock $clock -reference_pin \[get_pins {[dict get $references $clock]}\]\]$after"
+    if {[regexp {^(.*)\[at_mean_arrival (\S+)\](.*)$} $common -> before clock after]} {
+      set common "$before\[list -clock $clock -reference_pin \[get_pins {[dict get $references $clock]}\]\]$after"
     }
-    lappend text $shared
+    lappend text $common
   }
 }
 
-# Stop on anything that still needs a file or the helper
+# Stop on anything that still needs another file or procedure
 foreach line $text {
   if {[regexp {^\s*source\s|at_mean_arrival|mean_clock_arrival} $line]} {
     error "handoff sdc: line left unresolved: $line"
