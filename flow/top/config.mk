@@ -73,7 +73,7 @@ export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/lanes.tcl
 export TAPCELL_TCL = $(TOP_FLOW)/rows.tcl
 export POST_TAPCELL_TCL = $(TOP_FLOW)/passthrough.tcl
 export PDN_TCL = $(TOP_FLOW)/pdn.tcl
-export POST_PDN_TCL = $(TOP_FLOW)/ring_underlay.tcl
+export POST_PDN_TCL = $(TOP_FLOW)/pdn_post.tcl
 
 # Placement
 export PLACE_DENSITY = 0.60

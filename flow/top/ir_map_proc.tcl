@@ -1,30 +1,39 @@
 # Supply taps and drop map of the top grid
 
-# Write the five TopMetal2 taps of a net as voltage sources, on the ring's
-# outer strip of the net at 1/6, 1/2 and 5/6 of the width on the north edge
-# and at 1/3 and 2/3 on the south edge
+# Write the five TopMetal2 taps of a net as voltage sources: each VSS tap is
+# a finger of TopMetal2 that reaches the die edge, and its VDD tap lies on
+# the outer strip as far on the other side of the tap place
 proc write_tap_sources {net volts source_file tag} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  set width [expr {[[$block getDieArea] dx] / double($dbu)}]
-  set north ""
-  set south ""
-  foreach swire [[$block findNet $net] getSWires] {
+  set die [$block getDieArea]
+  set width [expr {[$die dx] / double($dbu)}]
+  set places [list [expr {$width / 6}] [expr {$width / 2}] [expr {5 * $width / 6}] [expr {$width / 3}] \
+    [expr {2 * $width / 3}]]
+  set taps {}
+  foreach swire [[$block findNet VSS] getSWires] {
     foreach box [$swire getWires] {
-      if {[$box isVia] || [[$box getTechLayer] getName] ne "TopMetal2" || [$box getDX] < [expr {$width / 2 * $dbu}]} {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "TopMetal2" || [$box getDX] > 20 * $dbu} {
         continue
       }
-      set centre [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-      if {$north eq "" || $centre > $north} {
-        set north $centre
+      if {[$box yMax] >= [$die yMax] - 1 * $dbu} {
+        set y [expr {([$box yMax] - 5.5 * $dbu) / $dbu}]
+      } elseif {[$box yMin] <= [$die yMin] + 1 * $dbu} {
+        set y [expr {([$box yMin] + 5.5 * $dbu) / $dbu}]
+      } else {
+        continue
       }
-      if {$south eq "" || $centre < $south} {
-        set south $centre
+      set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      set place [lindex [lsort -real -command [list apply {{x a b} {expr {abs($a - $x) < abs($b - $x) ? -1 : 1}}} $x] $places] 0]
+      if {$net eq "VDD"} {
+        set x [expr {2 * $place - $x}]
       }
+      lappend taps [list $x $y]
     }
   }
-  set taps [list [list [expr {$width / 6}] $north] [list [expr {$width / 2}] $north] \
-    [list [expr {5 * $width / 6}] $north] [list [expr {$width / 3}] $south] [list [expr {2 * $width / 3}] $south]]
+  if {[llength $taps] != 5} {
+    error "$tag: found [llength $taps] VSS tap fingers, not 5"
+  }
   set handle [open $source_file w]
   foreach tap $taps {
     lassign $tap x y
@@ -33,7 +42,6 @@ proc write_tap_sources {net volts source_file tag} {
   }
   close $handle
 }
-
 
 # Find the spine and channel edges from the lanes' placement
 proc find_regions {} {

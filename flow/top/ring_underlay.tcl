@@ -2,7 +2,8 @@
 
 # Lay TopMetal1 under each TopMetal2 ring strip of the north and south
 # edges, joined to it by TopVia2 arrays, so that the current from the five
-# taps a net spreads along the edges in two layers. The underlay stops 2.5 um
+# taps a net spreads along the edges in two layers, and the VDD strip stays
+# whole under the gaps that the VSS taps cut into it. The underlay stops 2.5 um
 # short of the other net's TopMetal1 risers and ring sides, which cross the
 # margins, and its vias keep clear of every TopMetal1 shape already there.
 set block [ord::get_db_block]
@@ -58,26 +59,31 @@ proc free_intervals {x0 x1 spans} {
   return $free
 }
 
-# Find the edge strips: TopMetal2 wider than half the die in the margins
+# Find the edge strips: TopMetal2 in the margins over 200 um long, in rows
+# of equal height that the tap gaps may cut into pieces
 set underlays 0
 set vias 0
 foreach net {VDD VSS} other {VSS VDD} {
-  set strips {}
+  set rows [dict create]
   foreach swire [[$block findNet $net] getSWires] {
     foreach box [$swire getWires] {
-      if {[$box isVia] || [[$box getTechLayer] getName] ne "TopMetal2" || [$box getDX] < [$die dx] / 2} {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "TopMetal2" || [$box getDX] < 200 * $dbu} {
         continue
       }
       if {[$box yMin] >= [$core yMax] || [$box yMax] <= [$core yMin]} {
-        lappend strips [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        dict lappend rows [list [$box yMin] [$box yMax]] [list [$box xMin] [$box xMax]]
       }
     }
   }
   set swire [odb::dbSWire_create [$block findNet $net] ROUTED]
-  foreach strip $strips {
-    lassign $strip x0 y0 x1 y1
+  dict for {row pieces} $rows {
+    lassign $row y0 y1
+    set pieces [lsort -integer -index 0 $pieces]
+    set x0 [lindex $pieces 0 0]
+    set x1 [lindex $pieces end 1]
 
-    # Lay the underlay between the other net's shapes
+    # Lay the underlay along the whole row, under the gaps too, between the
+    # other net's shapes
     set occupied [topmetal1_spans [list $net $other] $y0 $y1 $clearance]
     set blocked [topmetal1_spans $other $y0 $y1 $clearance]
     foreach interval [free_intervals $x0 $x1 $blocked] {
@@ -89,17 +95,20 @@ foreach net {VDD VSS} other {VSS VDD} {
       incr underlays
     }
 
-    # Tile vias where no TopMetal1 of either net lay before
-    foreach interval [free_intervals $x0 $x1 $occupied] {
-      lassign $interval a b
-      if {$b - $a < $via_length} {
-        continue
-      }
-      set count [expr {($b - $a - $via_length) / $via_pitch + 1}]
-      set first [expr {($a + $b) / 2 - (($count - 1) * $via_pitch) / 2}]
-      for {set index 0} {$index < $count} {incr index} {
-        odb::dbSBox_create $swire $via_template [expr {$first + $index * $via_pitch}] [expr {($y0 + $y1) / 2}] STRIPE
-        incr vias
+    # Tile vias under the strip's own pieces, where no TopMetal1 of either
+    # net lay before
+    foreach piece $pieces {
+      foreach interval [free_intervals {*}$piece $occupied] {
+        lassign $interval a b
+        if {$b - $a < $via_length} {
+          continue
+        }
+        set count [expr {($b - $a - $via_length) / $via_pitch + 1}]
+        set first [expr {($a + $b) / 2 - (($count - 1) * $via_pitch) / 2}]
+        for {set index 0} {$index < $count} {incr index} {
+          odb::dbSBox_create $swire $via_template [expr {$first + $index * $via_pitch}] [expr {($y0 + $y1) / 2}] STRIPE
+          incr vias
+        }
       }
     }
   }

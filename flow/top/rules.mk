@@ -25,7 +25,7 @@ TOP_SYNTH_INPUTS = rtl/kcal_pkg.sv rtl/kinglet_cal.sv $(sort $(wildcard rtl/kcal
   $(sort $(wildcard constraints/kinglet_cal*.sdc)) flow/top/config.mk $(TOP_LANE_FILES)
 TOP_FLOORPLAN_INPUTS = flow/top/tracks.tcl flow/top/fastroute.tcl flow/top/scan_replace.tcl \
   flow/top/pins.tcl flow/top/lanes.tcl flow/top/rows.tcl flow/top/passthrough.tcl flow/top/pdn.tcl \
-  flow/top/ring_underlay.tcl
+  flow/top/pdn_post.tcl flow/top/taps.tcl flow/top/spokes.tcl flow/top/ring_underlay.tcl
 TOP_PLACE_INPUTS = flow/top/global_place_post.tcl flow/top/scan_stitch.tcl flow/top/detail_place_post.tcl
 TOP_CTS_INPUTS = flow/top/cts_post.tcl flow/top/lane_skew.tcl flow/top/stream_skew.tcl flow/top/antennas.tcl
 TOP_GRT_INPUTS = flow/top/grt_pre.tcl flow/top/supplies.tcl
