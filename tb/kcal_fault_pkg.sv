@@ -1,4 +1,4 @@
-// SRAM read-fault control
+// SRAM fault control and pin activity
 
 package kcal_fault_pkg;
 
@@ -8,5 +8,9 @@ package kcal_fault_pkg;
 
   // Model instances that can take a fault
   int models;
+
+  // Rising edges at each macro's clock pin, and the edges on which it is selected
+  int unsigned clock_edges[12];
+  int unsigned selects[12];
 
 endpackage

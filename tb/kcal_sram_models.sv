@@ -1,4 +1,4 @@
-// Kit SRAM models with read-fault injection
+// Kit SRAM models with read-fault injection and pin activity
 
 // Number of the macro that a model instance stands for, from its path
 function automatic int kcal_macro_number(input string path);
@@ -86,6 +86,22 @@ module RM_IHPSG13_1P_512x64_c2_bm_bist (
   end
 
   assign A_DOUT = core_dout ^ fault_mask;
+
+  // Count clock edges and selected edges as the kit core sees its pins
+  wire clock_pin;
+  wire select_pin;
+
+  assign clock_pin = A_BIST_EN ? A_BIST_CLK : A_CLK;
+  assign select_pin = A_BIST_EN ? A_BIST_MEN : A_MEN;
+
+  always @(posedge clock_pin) begin
+    if (number >= 0) begin
+      kcal_fault_pkg::clock_edges[number]++;
+      if (select_pin) begin
+        kcal_fault_pkg::selects[number]++;
+      end
+    end
+  end
 
 endmodule
 
@@ -210,5 +226,31 @@ module RM_IHPSG13_2P_512x16_c2_bm_bist (
   end
 
   assign A_DOUT = core_dout ^ fault_mask ^ {16{read_spoiled}};
+
+  // Count port A clock edges, and the selected edges of both ports
+  wire clock_a;
+  wire clock_b;
+  wire select_a;
+  wire select_b;
+
+  assign clock_a = A_BIST_EN ? A_BIST_CLK : A_CLK;
+  assign clock_b = B_BIST_EN ? B_BIST_CLK : B_CLK;
+  assign select_a = A_BIST_EN ? A_BIST_MEN : A_MEN;
+  assign select_b = B_BIST_EN ? B_BIST_MEN : B_MEN;
+
+  always @(posedge clock_a) begin
+    if (number >= 0) begin
+      kcal_fault_pkg::clock_edges[number]++;
+      if (select_a) begin
+        kcal_fault_pkg::selects[number]++;
+      end
+    end
+  end
+
+  always @(posedge clock_b) begin
+    if (number >= 0 && select_b) begin
+      kcal_fault_pkg::selects[number]++;
+    end
+  end
 
 endmodule

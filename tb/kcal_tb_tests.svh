@@ -49,15 +49,29 @@
 
   // Clocks running, no valid input
   task automatic test_idle();
+    int unsigned no_selects[MACROS];
+
+    // Select no macro for a configuration write, which opens every lane clock
+    no_selects = '{default: 0};
+    mark_activity();
     configure(1, '1, 4'hf);
     idle(50);
+    check_activity("a configuration write", '0, no_selects);
+
+    // Stop every lane clock, since no root gate enable is high in idle
+    progress("idle window: no macro clock edge and no macro selected");
+    mark_activity();
     $display("FIGURE idle_start_ns %0.0f", $realtime);
     idle(2000);
     $display("FIGURE idle_end_ns %0.0f", $realtime);
+    check_activity("the idle window", '1, no_selects);
+
+    mark_activity();
     expect_equal("mbist_done in function mode", {mbist_done, mbist_fail}, 2'b00);
     reg_check(ADDR_ID);
     check_status(0, 0, 0);
     check_counters();
+    check_activity("register reads", '0, no_selects);
   endtask
 
   // A 32-strip region of interest in one lane
@@ -85,10 +99,28 @@
       plan_cycle++;
     end
     watch_full_burst = model.bursts.size();
+    mark_activity();
     $display("FIGURE one_lane_start_ns %0.0f", $realtime);
     play(plan);
     drain();
     $display("FIGURE one_lane_end_ns %0.0f", $realtime);
+
+    // Keep the other lanes' clocks and macros still. A sample reads each
+    // macro once and writes its state back on port B.
+    progress($sformatf("macro activity of the one-lane load: lane %0d only, one select a sample and port", lane));
+    begin
+      int unsigned limits[MACROS];
+      bit [MACROS-1:0] stopped;
+      stopped = '1;
+      for (int macro = 0; macro < MACROS; macro++) begin
+        limits[macro] = 0;
+        if (macro / 3 == lane) begin
+          stopped[macro] = 0;
+          limits[macro] = macro % 3 == 2 ? 2 * plan.size() : plan.size();
+        end
+      end
+      check_activity("the one-lane load", stopped, limits);
+    end
     check_status(0, 0, 0);
     check_counters();
   endtask
@@ -688,29 +720,54 @@
     reg_check(table_address(0, TABLE_PEDESTAL, 3, 0));
     model.forget_tables();
 
-    // March C- finds one inverted read bit in the marked macros
-    if (kcal_fault_pkg::models != 12) begin
-      $display("NOTE fault injection not run: %0d of 12 macros have the fault model", kcal_fault_pkg::models);
-    end else begin
-      foreach (fault_sets[i]) begin
-        progress($sformatf("BIST with faulty macros 0x%03h", fault_sets[i]));
-        kcal_fault_pkg::faulty = fault_sets[i];
-        kcal_fault_pkg::fault_bit = $urandom_range(0, 15);
-        core_reset(RESET_CYCLES);
-        started = edge_count;
-        while (mbist_done !== 1 && edge_count - started < BIST_OPERATIONS + 1000) begin
-          @(negedge clk);
-        end
-        if (mbist_done !== 1) begin
-          fail("mbist_done never rose with faulty macros");
-        end
-        expect_equal("mbist_fail with faulty macros", mbist_fail, 1);
-        reg_read(ADDR_BIST, value);
-        expect_equal("BIST register with faulty macros", value, 32'h00030000 | 32'(fault_sets[i]));
-        check_status(0, 1, 1);
-        kcal_fault_pkg::faulty = '0;
+    // March C- finds one inverted read bit in the marked macros. The run
+    // start has already failed if a macro lacks the bench model.
+    foreach (fault_sets[i]) begin
+      progress($sformatf("BIST with faulty macros 0x%03h", fault_sets[i]));
+      kcal_fault_pkg::faulty = fault_sets[i];
+      kcal_fault_pkg::fault_bit = $urandom_range(0, 15);
+      core_reset(RESET_CYCLES);
+      started = edge_count;
+      while (mbist_done !== 1 && edge_count - started < BIST_OPERATIONS + 1000) begin
+        @(negedge clk);
+      end
+      if (mbist_done !== 1) begin
+        fail("mbist_done never rose with faulty macros");
+      end
+      expect_equal("mbist_fail with faulty macros", mbist_fail, 1);
+      reg_read(ADDR_BIST, value);
+      expect_equal("BIST register with faulty macros", value, 32'h00030000 | 32'(fault_sets[i]));
+      check_status(0, 1, 1);
+      kcal_fault_pkg::faulty = '0;
+    end
+
+    // Reset in the checkerboard half of a failing run, then a full clean run
+    progress("rst_n in mid-run, after a faulty macro has failed");
+    kcal_fault_pkg::faulty = 12'h001;
+    kcal_fault_pkg::fault_bit = $urandom_range(0, 15);
+    core_reset(RESET_CYCLES);
+    idle(BIST_OPERATIONS * 3 / 4);
+    kcal_fault_pkg::faulty = '0;
+    core_reset(RESET_CYCLES);
+    started = edge_count;
+    reg_read(ADDR_BIST, value);
+    expect_equal("BIST register after rst_n in mid-run", value, 0);
+    while (mbist_done !== 1 && edge_count - started < BIST_OPERATIONS + 1000) begin
+      @(negedge clk);
+      if (mbist_fail !== 0) begin
+        fail("mbist_fail rose in the run after rst_n");
+        break;
       end
     end
+    cycles = edge_count - started;
+    if (mbist_done !== 1) begin
+      fail("mbist_done never rose after rst_n in mid-run");
+    end else if (cycles < BIST_OPERATIONS) begin
+      fail($sformatf("mbist_done %0d cycles after rst_n in mid-run, fewer than the %0d operations", cycles, BIST_OPERATIONS));
+    end
+    reg_read(ADDR_BIST, value);
+    expect_equal("BIST register of the run after rst_n", value, 32'h00010000);
+    check_status(0, 1, 0);
 
     // Back to function mode
     progress("function mode after BIST");

@@ -412,6 +412,69 @@ module kinglet_cal_tb;
     end
   end
 
+  // Macro pin activity, counted by the bench SRAM models
+  localparam int MACROS = 3 * LANES;
+
+  int unsigned clock_mark[MACROS];
+  int unsigned select_mark[MACROS];
+  int unsigned clock_seen[MACROS];
+  bit [3:0] reset_edges;
+
+  function automatic string macro_name(input int macro);
+    string kinds[3] = '{"pedestal", "gain", "state"};
+    return $sformatf("lane %0d %s macro", macro / 3, kinds[macro % 3]);
+  endfunction
+
+  // Note the counts at the start of a window
+  function automatic void mark_activity();
+    for (int macro = 0; macro < MACROS; macro++) begin
+      clock_mark[macro] = kcal_fault_pkg::clock_edges[macro];
+      select_mark[macro] = kcal_fault_pkg::selects[macro];
+    end
+  endfunction
+
+  // Judge the window since the mark: stopped clocks, and selects up to a limit
+  function automatic void check_activity(input string window, input bit [MACROS-1:0] clock_stopped,
+                                         input int unsigned select_limit[MACROS]);
+    for (int macro = 0; macro < MACROS; macro++) begin
+      int unsigned clocks;
+      int unsigned selects;
+      clocks = kcal_fault_pkg::clock_edges[macro] - clock_mark[macro];
+      selects = kcal_fault_pkg::selects[macro] - select_mark[macro];
+      if (clock_stopped[macro] && clocks != 0) begin
+        fail($sformatf("%s clock ran for %0d edges in %s", macro_name(macro), clocks, window));
+      end
+      if (selects > select_limit[macro]) begin
+        fail($sformatf("%s selected on %0d edges in %s, at most %0d expected", macro_name(macro), selects, window,
+                       select_limit[macro]));
+      end
+    end
+  endfunction
+
+  // Check the macro clocks while a lane reset is asserted. Every gate in
+  // front of reset registers is open then, and the lane reset is asserted
+  // until the third edge after rst_n rises (two synchronizer stages and the
+  // lane retiming stage), so every macro clock has an edge on each of them.
+  always @(negedge clk) begin
+    reset_edges = {reset_edges[2:0], !cap_rst_n};
+    if (edge_count > 2 && kcal_fault_pkg::models == MACROS && reset_edges != 0) begin
+      string when;
+      if (reset_edges[0]) begin
+        when = "while rst_n is low";
+      end else begin
+        when = $sformatf("on edge %0d after rst_n rose", reset_edges[1] ? 1 : (reset_edges[2] ? 2 : 3));
+      end
+      for (int macro = 0; macro < MACROS; macro++) begin
+        if (kcal_fault_pkg::clock_edges[macro] == clock_seen[macro]) begin
+          fail($sformatf("%s clock has no edge %s, while its lane reset is asserted", macro_name(macro), when));
+        end
+      end
+    end
+    for (int macro = 0; macro < MACROS; macro++) begin
+      clock_seen[macro] = kcal_fault_pkg::clock_edges[macro];
+    end
+  end
+
   // Register port
   int reg_reset_epoch;
   int reg_edges;
@@ -1023,6 +1086,10 @@ module kinglet_cal_tb;
     reg_rst_n = 1;
     after_core_reset();
     checker_reset();
+    if (kcal_fault_pkg::models != MACROS) begin
+      fail($sformatf("macro activity cannot be checked: %0d of %0d macros have the bench model", kcal_fault_pkg::models,
+                     MACROS));
+    end
 
     -> run_start;
     @(run_done);
