@@ -61,11 +61,18 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps every flop for its scan twin after the floorplan and stitches three chains by placement"
 
+# Power workload, a run of the top's bench and the window of its FIGURE
+# lines. Give -D workload=idle -D seed=2 or -D workload=one_lane -D seed=3
+# for the other two.
+[vars]
+workload = "workload"
+seed = "1"
+
 # Power over the full-load burst of the top's workload run
 [power]
-workload = "+test=workload +seed=1"
-from_ns = "workload_start_ns"
-to_ns = "workload_end_ns"
+workload = "+test=$workload +seed=$seed"
+from_ns = "${workload}_start_ns"
+to_ns = "${workload}_end_ns"
 
 # Lane-level bench of the lane port contract
 [[extra_bench]]

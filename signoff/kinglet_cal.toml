@@ -7,6 +7,12 @@ design = "design.json"
 [vars]
 lane_views = "build/kcal_lane/views"
 
+# Power workload, a run of the bench and the window of its FIGURE lines.
+# Give -D workload=idle -D seed=2 or -D workload=one_lane -D seed=3 for the
+# other two.
+workload = "workload"
+seed = "1"
+
 [files]
 synth = "build/kinglet_cal/results/ihp-sg13g2/kinglet_cal/base/1_2_yosys.v"
 odb = "build/kinglet_cal/results/ihp-sg13g2/kinglet_cal/eco/6_final.odb"
@@ -112,9 +118,9 @@ reason = "no register of the map has a field at these bits, so they read 0"
 # side at 1/6, 1/2 and 5/6 of the die width and two on the south side at 1/3
 # and 2/3.
 [power]
-workload = "test=workload,seed=1"
-from_ns = "workload_start_ns"
-to_ns = "workload_end_ns"
+workload = "test=$workload,seed=$seed"
+from_ns = "${workload}_start_ns"
+to_ns = "${workload}_end_ns"
 sources.VDD = [["TopMetal2", 579.92, 1743.90], ["TopMetal2", 1739.76, 1743.90], ["TopMetal2", 2899.60, 1743.90],
                ["TopMetal2", 1159.84, 6.24], ["TopMetal2", 2319.68, 6.24]]
 sources.VSS = [["TopMetal2", 579.92, 1727.90], ["TopMetal2", 1739.76, 1727.90], ["TopMetal2", 2899.60, 1727.90],
