@@ -166,7 +166,7 @@ def main():
     out.append("")
 
     # Compose the whole block from the top's own cells and four lanes
-    # The lane run times one instance. In the one-lane run the other three
+    # The lane runs measure one instance. In the one-lane run the other three
     # lanes are off, so each lane's part is taken from the run in which it
     # does the same work.
     def block(workload, kind):
@@ -178,10 +178,10 @@ def main():
         return own + lane["workload"][kind] + (LANES - 1) * lane["one_lane"][kind]
 
     if active_lane == measured_lane:
-        note = (f"the one-lane run loads lane {active_lane}, the instance that the lane runs time, "
+        note = (f"the one-lane run loads lane {active_lane}, the instance that the lane runs measure, "
                 f"and the three off lanes are taken from the idle run")
     else:
-        note = (f"the one-lane run loads lane {active_lane}, and the lane runs time lane {measured_lane}, "
+        note = (f"the one-lane run loads lane {active_lane}, and the lane runs measure lane {measured_lane}, "
                 f"an off lane there, so the active lane is taken at its full-load power")
     out.append("Whole block, top's own cells plus four lanes (mW)")
     out.append(f"{'workload':<10}{'cells':>10}{'total':>10}")
