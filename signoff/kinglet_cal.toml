@@ -113,15 +113,16 @@ names = ["reg_rdata[18]", "reg_rdata[19]", "reg_rdata[20]", "reg_rdata[21]", "re
          "reg_rdata[26]", "reg_rdata[28]", "reg_rdata[29]", "reg_rdata[31]"]
 reason = "no register of the map has a field at these bits, so they read 0"
 
-# Power at full load, over the workload's window of the bench. Each net is
-# fed at its five TopMetal2 taps on its outer ring strip, three on the north
-# side at 1/6, 1/2 and 5/6 of the die width and two on the south side at 1/3
-# and 2/3.
+# Power over the workload's window of the bench. Each net is fed at its five
+# TopMetal2 taps at the die edge. The tap places lie at 1/6, 1/2 and 5/6 of
+# the die width on the north edge and at 1/3 and 2/3 on the south edge, with
+# the VDD and the VSS tap 10 to 15 um either side of each place, where the
+# grid script found room for the VSS finger.
 [power]
 workload = "test=$workload,seed=$seed"
 from_ns = "${workload}_start_ns"
 to_ns = "${workload}_end_ns"
-sources.VDD = [["TopMetal2", 579.92, 1743.90], ["TopMetal2", 1739.76, 1743.90], ["TopMetal2", 2899.60, 1743.90],
-               ["TopMetal2", 1159.84, 6.24], ["TopMetal2", 2319.68, 6.24]]
-sources.VSS = [["TopMetal2", 579.92, 1727.90], ["TopMetal2", 1739.76, 1727.90], ["TopMetal2", 2899.60, 1727.90],
-               ["TopMetal2", 1159.84, 22.24], ["TopMetal2", 2319.68, 22.24]]
+sources.VDD = [["TopMetal2", 569.92, 1743.90], ["TopMetal2", 1729.76, 1743.90], ["TopMetal2", 2909.60, 1743.90],
+               ["TopMetal2", 1149.84, 6.24], ["TopMetal2", 2334.68, 6.24]]
+sources.VSS = [["TopMetal2", 589.92, 1743.90], ["TopMetal2", 1749.76, 1743.90], ["TopMetal2", 2889.60, 1743.90],
+               ["TopMetal2", 1169.84, 6.24], ["TopMetal2", 2304.68, 6.24]]
