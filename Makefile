@@ -107,14 +107,17 @@ clock-tree-fault:
 	grep -h "^fault\|^FAIL sram\|^CLOCK TREE" $$log; \
 	grep -q "^FAIL sram u_lane0/u_memory.u_gain.u_macro/A_CLK " $$log && grep -q "^CLOCK TREE FAIL" $$log
 
-# Every level from a clean checkout to GDS, ECOs included, then sign-off and
-# the project's own checks of what sign-off does not measure
+# Every level from a clean checkout to GDS, ECOs included, then sign-off, the
+# project's own checks of what sign-off does not measure, the power of the
+# three workloads and the hand-off views
 signoff:
 	$(MAKE) lane-eco lane-views
 	$(MAKE) top-eco
 	@mkdir -p $(BUILD)/signoff
 	signoff run signoff/kcal_lane.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/kcal_lane -j $(SIGNOFF_JOBS) | tee $(BUILD)/signoff/kcal_lane.log
 	signoff run signoff/kinglet_cal.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/kinglet_cal -j $(SIGNOFF_JOBS) | tee $(BUILD)/signoff/kinglet_cal.log
-	$(MAKE) -k flat-timing clock-tree clock-tree-fault netlist-checks netlist-faults top-tm2 top-tm2-gds top-tm2-gds-fault
+	$(MAKE) -k flat-timing clock-tree clock-tree-fault netlist-checks netlist-faults top-tm2 top-tm2-gds top-tm2-gds-fault \
+	  check-floorplan-lane check-floorplan-fault worst-paths worst-paths-fault power-workloads power-table-fault \
+	  handoff-check handoff-fault top-ir-map
 	tail -n 1 $(BUILD)/signoff/kcal_lane.log | grep -q "^SIGNOFF PASS"
 	tail -n 1 $(BUILD)/signoff/kinglet_cal.log | grep -q "^SIGNOFF PASS"

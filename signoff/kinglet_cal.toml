@@ -7,6 +7,10 @@ design = "design.json"
 [vars]
 lane_views = "build/kcal_lane/views"
 
+# The lane run whose verdict and power the top takes. A workload's power run
+# gives -D lane_report=... of the lane's run of the same workload.
+lane_report = "build/signoff/kcal_lane/report.json"
+
 # Power workload, a run of the bench and the window of its FIGURE lines.
 # Give -D workload=idle -D seed=2 or -D workload=one_lane -D seed=3 for the
 # other two.
@@ -37,6 +41,7 @@ name = "kcal_lane"
 lef = "$lane_views/kcal_lane.lef"
 gds = "build/kcal_lane/results/ihp-sg13g2/kcal_lane/eco/6_final.gds"
 lib = { slow = "$lane_views/kcal_lane_slow.lib", typical = "$lane_views/kcal_lane_typ.lib", fast = "$lane_views/kcal_lane_fast.lib" }
+report = "$lane_report"
 
 # Kit SRAMs of the lanes. Their model wraps the kit's behavioural core and
 # can invert one read bit, so that the BIST run sees its fail flags rise.

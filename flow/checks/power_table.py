@@ -162,7 +162,8 @@ def main():
                        f"{combined:>9.4f}{scaled:>10.4f}  {result}")
             if scaled > DROP_LIMIT_PCT:
                 failures.append(f"{workload} {net}: combined drop {scaled:.3f}% at {DROP_SCALE} times its power")
-    out.append("The top's drop in idle and one-lane load carries the lanes at their full-load power.")
+    out.append("Each top run counts every lane at the lane's run of the same workload, so the one-lane")
+    out.append("top run carries all four lanes at the loaded lane's power.")
     out.append("")
 
     # Compose the whole block from the top's own cells and four lanes

@@ -55,10 +55,12 @@ worst-paths-fault:
 	grep -q "^FAIL cannot read $(CHECKS_OUT)/worst_paths/missing.spef" $$log
 
 # Power and static drop of the three workloads at both levels, each a bench
-# run with its seed as design.json lists it. Every top run counts each lane at
-# the power of the lane's whole sign-off run in build/signoff/kcal_lane, so
-# that run must exist first.
-POWER_WORKLOADS := workload:1 idle:2 one_lane:3
+# run and its seed. The one-lane run takes seed 1, which loads lane 0, the
+# instance that the lane's power runs measure. Each top run counts every lane
+# at the power of the lane's run of the same workload, so the lane runs come
+# first, and the one-lane top run carries all four lanes at the loaded lane's
+# power.
+POWER_WORKLOADS := workload:1 idle:2 one_lane:1
 POWER_JOBS ?= 4
 NETLIST_POWER_LOG ?= $(BUILD)/netlist_checks/power-kinglet_cal/power.log
 
@@ -69,7 +71,9 @@ power-workloads:
 	  for pair in $(POWER_WORKLOADS); do \
 	    workload=$${pair%%:*}; seed=$${pair#*:}; \
 	    echo "power-workloads: $$level, $$workload, seed $$seed"; \
-	    signoff run signoff/$$level.toml --only power,ir -D workload=$$workload -D seed=$$seed \
+	    lane_report=""; \
+	    if [ $$level = kinglet_cal ]; then lane_report="-D lane_report=$(SIGNOFF_RUNS)/power_kcal_lane_$$workload/report.json"; fi; \
+	    signoff run signoff/$$level.toml --only power,ir -D workload=$$workload -D seed=$$seed $$lane_report \
 	      --out $(SIGNOFF_RUNS)/power_$${level}_$$workload -j $(POWER_JOBS) \
 	      | tee $(CHECKS_OUT)/power/$${level}_$$workload.log || status=1; \
 	  done; \
