@@ -7,6 +7,7 @@ import os
 import re
 import subprocess
 import sys
+import tomllib
 
 CORNERS = ["slow", "typ", "fast"]
 MODES = ["func", "shift", "mbist"]
@@ -21,9 +22,10 @@ EDGE_LAYERS = {"north": {"Metal2", "Metal4"}, "south": {"Metal2", "Metal4"},
 # the abstract must block each of these layers over the whole outline
 LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 
-# Supply taps as fractions of the die width, on the outer TopMetal2 ring
-# strip of each net (Kinglet-CAL specification, Power grid)
-TAPS = {"north": [1 / 6, 1 / 2, 5 / 6], "south": [1 / 3, 2 / 3]}
+# Supply taps: the sign-off configuration's power sources, which the IR run
+# fed. Each must lie on a TopMetal2 wire of its net that reaches the die
+# edge, so that the chip grid can join it without crossing the other net.
+TAP_CONFIG = "signoff/kinglet_cal.toml"
 TAP_TOLERANCE_UM = 0.05
 
 # The model holds each setup and hold margin as the number that the timer
@@ -352,22 +354,23 @@ def main():
          f"{len(wires['VDD'])} VDD and {len(wires['VSS'])} VSS TopMetal2 wires in {arguments.odb}")
     item(die is not None and all(abs(a - b) < 1e-3 for a, b in zip(macro["size"], die)), "lef size",
          f"{width} x {height} um against the layout's {die[0] if die else '?'} x {die[1] if die else '?'} um")
+    try:
+        with open(TAP_CONFIG, "rb") as stream:
+            sources = tomllib.load(stream)["power"]["sources"]
+    except (OSError, KeyError, tomllib.TOMLDecodeError) as error:
+        sources = {}
+        item(False, "taps", f"no power sources in {TAP_CONFIG}: {error}")
     for net, use in (("VDD", "POWER"), ("VSS", "GROUND")):
         pin = pins.get(net)
-        if pin is None or die is None:
-            item(False, f"taps {net}", "no supply pin or no layout")
+        if pin is None or die is None or net not in sources:
+            item(False, f"taps {net}", "no supply pin, no layout or no sources")
             continue
-        ring = [wire for wire in wires[net] if wire[2] - wire[0] > die[0] / 2]
-        if not ring:
-            item(False, f"taps {net}", "no TopMetal2 ring strip in the layout")
-            continue
-        north = max(ring, key=lambda wire: wire[1])
-        south = min(ring, key=lambda wire: wire[1])
-        planned = [(fraction * die[0], (strip[1] + strip[3]) / 2, strip)
-                   for side, strip in (("north", north), ("south", south)) for fraction in TAPS[side]]
+        planned = [(float(x), float(y)) for layer, x, y in sources[net] if layer == "TopMetal2"]
         shapes = list(pin["shapes"])
         wrong = []
-        for x, y, strip in planned:
+        if len(planned) != len(sources[net]):
+            wrong.append("a source off TopMetal2")
+        for x, y in planned:
             found = [shape for shape in shapes if shape[0] == "TopMetal2"
                      and abs((shape[1] + shape[3]) / 2 - x) <= TAP_TOLERANCE_UM
                      and abs((shape[2] + shape[4]) / 2 - y) <= TAP_TOLERANCE_UM]
@@ -376,13 +379,17 @@ def main():
                 continue
             shape = found[0]
             shapes.remove(shape)
-            if not (strip[0] <= shape[1] and shape[3] <= strip[2] and strip[1] <= shape[2] and shape[4] <= strip[3]):
-                wrong.append(f"{shape} off the ring strip {strip}")
+            under = [wire for wire in wires[net] if wire[0] <= shape[1] and shape[3] <= wire[2]
+                     and wire[1] <= shape[2] and shape[4] <= wire[3]]
+            if not under:
+                wrong.append(f"{shape} on no {net} TopMetal2 wire")
+            elif not any(wire[1] <= 1.0 or wire[3] >= die[1] - 1.0 for wire in under):
+                wrong.append(f"{shape} on a {net} wire that does not reach the die edge")
         wrong += [f"extra shape {shape}" for shape in shapes]
         if pin["use"] != use or pin["ports"] != len(planned):
             wrong.append(f"USE {pin['use']}, {pin['ports']} ports")
-        item(not wrong, f"taps {net}", f"{len(planned)} TopMetal2 pins at the planned positions on the outer ring strip"
-             + (": " + ", ".join(wrong) if wrong else ""))
+        item(not wrong, f"taps {net}", f"{len(planned)} TopMetal2 pins at the sign-off sources, each on a {net} wire"
+             " at the die edge" + (": " + ", ".join(wrong) if wrong else ""))
 
     # Liberty ports against the netlist
     for corner in CORNERS:

@@ -91,4 +91,23 @@ dict for {edge centres} $places {
   foreach piece $pieces {
     odb::dbSBox_create $vdd_swire $topmetal2 [lindex $piece 0] $y0 [lindex $piece 1] $y1 STRIPE
   }
+
+  # Cut the VDD pin of the strip the same way, and give the fingers pins
+  foreach bpin [[$block findBTerm VDD] getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[$box getTechLayer] eq $topmetal2 && [$box xMin] == $x0 && [$box yMin] == $y0 &&
+          [$box xMax] == $x1 && [$box yMax] == $y1} {
+        odb::dbBox_destroy $box
+        foreach piece $pieces {
+          odb::dbBox_create $bpin $topmetal2 [lindex $piece 0] $y0 [lindex $piece 1] $y1
+        }
+      }
+    }
+  }
+  set vss_pin [lindex [[$block findBTerm VSS] getBPins] 0]
+  foreach box [$vss_wire getWires] {
+    if {[$box yMin] < $y1 && [$box yMax] > $y0} {
+      odb::dbBox_create $vss_pin $topmetal2 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }
+  }
 }
