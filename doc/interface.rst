@@ -175,6 +175,22 @@ Top-level ports
      - ``clk``
      - BIST result
 
+Pins sit on two layers an edge, and neighbouring pins alternate between them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pin layers
+   * - north
+     - Metal2, Metal4
+   * - south
+     - Metal2, Metal4
+   * - west
+     - Metal3, Metal5
+   * - east
+     - Metal3, Metal5
+
 Every output is driven from a register. ``m_axis_tdata`` and
 ``m_axis_tuser`` have no reset and are defined only with ``m_axis_tvalid``. ``m_axis_tready`` drives only the
 output register's load and the skid buffer, and is registered before it

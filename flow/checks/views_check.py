@@ -12,11 +12,8 @@ import tomllib
 CORNERS = ["slow", "typ", "fast"]
 MODES = ["func", "shift", "mbist"]
 
-# Signal pin layers by edge, as the hand-off notes give them (Kinglet-CAL
-# hand-off, Abstracts). The edges come from the interface's port table
-# (Kinglet-CAL interface, Top-level ports).
-EDGE_LAYERS = {"north": {"Metal2", "Metal4"}, "south": {"Metal2", "Metal4"},
-               "west": {"Metal3", "Metal5"}, "east": {"Metal3", "Metal5"}}
+# Pin edges and the layers of each edge come from the interface's port
+# table and the table after it (Kinglet-CAL interface, Top-level ports)
 
 # The top wires signals on Metal1 to TopMetal1 and supplies on TopMetal2, so
 # the abstract must block each of these layers over the whole outline
@@ -104,6 +101,7 @@ def interface_ports(path):
     header, rows = rows[0], rows[1:]
     if header[:4] != ["Port", "Dir", "Width", "Edge"]:
         raise ValueError(f"{path}: unexpected columns {header}")
+    layers = interface_layers(lines, path)
     ports = {}
     for row in rows:
         names = re.findall(r"``(\w+)``", row[0])
@@ -113,7 +111,25 @@ def interface_ports(path):
             raise ValueError(f"{path}: widths {row[2]} for {names}")
         for name, width in zip(names, widths):
             ports[name] = (row[1].strip(), width, row[3].strip())
-    return ports
+    return ports, layers
+
+
+# Pin layers by edge, from the table headed Edge and Pin layers
+def interface_layers(lines, path):
+    layers = {}
+    for index, line in enumerate(lines):
+        if line == "   * - Edge" and index + 1 < len(lines) and lines[index + 1] == "     - Pin layers":
+            at = index + 2
+            while at + 1 < len(lines):
+                edge = re.match(r"^   \* - (\w+)$", lines[at])
+                names = re.match(r"^     - (.+)$", lines[at + 1])
+                if not edge or not names:
+                    break
+                layers[edge.group(1)] = {name.strip() for name in names.group(1).split(",")}
+                at += 2
+    if set(layers) != {"north", "south", "west", "east"}:
+        raise ValueError(f"{path}: no pin layer table for the four edges")
+    return layers
 
 
 # LEF macro: size, pins {name: {direction, use, shapes [(layer, x1, y1, x2, y2)], ports}}
@@ -282,7 +298,7 @@ def main():
     item(bool(ports), "netlist ports", f"{len(ports)} ports, {len(port_bits)} bits in {netlist}")
 
     # Interface table against the netlist
-    interface = views["interface"]
+    interface, edge_layers = views["interface"]
     wrong = []
     for name, (direction, width, edge) in interface.items():
         if name not in ports:
@@ -326,7 +342,7 @@ def main():
         for layer, x1, y1, x2, y2 in pins[bit]["shapes"]:
             touches = {"west": x1 == 0.0, "east": abs(x2 - width) < 1e-3,
                        "south": y1 == 0.0, "north": abs(y2 - height) < 1e-3}
-            if not touches.get(edge) or layer not in EDGE_LAYERS[edge]:
+            if not touches.get(edge) or layer not in edge_layers[edge]:
                 wrong.append(f"{bit} {layer} {x1} {y1} {x2} {y2}, interface {edge}")
         checked += 1
     item(not wrong and checked == len(port_bits), "lef edges",

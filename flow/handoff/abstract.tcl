@@ -24,7 +24,7 @@ foreach net {VDD VSS} {
   }
   set bterm [$block findBTerm $net]
 
-  # Size each tap to the width of the ring strip under it, in both directions
+  # Size each tap to the narrower side of the pin shape under it
   set pins {}
   foreach {match tap_layer x y} $taps {
     if {$tap_layer ne "TopMetal2"} {
@@ -36,18 +36,23 @@ foreach net {VDD VSS} {
     foreach bpin [$bterm getBPins] {
       foreach box [$bpin getBoxes] {
         if {[$box getTechLayer] eq $layer && [$box xMin] <= $px && $px <= [$box xMax]
-            && [$box yMin] <= $py && $py <= [$box yMax] && [$box getDX] > [$box getDY]} {
+            && [$box yMin] <= $py && $py <= [$box yMax]} {
           set strip $box
         }
       }
     }
     if {$strip eq ""} {
-      error "handoff abstract: no $net TopMetal2 strip under the tap at $x $y"
+      error "handoff abstract: no $net TopMetal2 pin shape under the tap at $x $y"
     }
-    set half [expr {[$strip getDY] / 2}]
-    lappend pins [list [expr {$px - $half}] [$strip yMin] [expr {$px + $half}] [$strip yMax]]
+    set half [expr {min([$strip getDX], [$strip getDY]) / 2}]
+    set square [list [expr {$px - $half}] [expr {$py - $half}] [expr {$px + $half}] [expr {$py + $half}]]
+    lassign $square x0 y0 x1 y1
+    if {$x0 < [$strip xMin] || $y0 < [$strip yMin] || $x1 > [$strip xMax] || $y1 > [$strip yMax]} {
+      error "handoff abstract: the $net tap at $x $y does not fit its pin shape"
+    }
+    lappend pins $square
     puts [format "handoff abstract: %s tap at %.2f %.2f, %.2f um square on TopMetal2" $net $x $y \
-      [expr {[$strip getDY] / double($dbu)}]]
+      [expr {2 * $half / double($dbu)}]]
   }
 
   # Replace the grid pins by the taps
