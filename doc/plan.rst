@@ -426,9 +426,12 @@ while its reset is asserted. The registers then take their reset on a clock
 edge as well, which a simulation needs when a reset is low from the start and
 never falls.
 
-A macro is selected only for a valid sample, an upload access, a state clear
-or a BIST operation, so no macro is selected in idle and an off-lane macro is
-never selected in one-lane load.
+The root gate stays open one cycle after the last of these, so a lane clock,
+which is also the clock of its three macros, has no edge in idle once the
+lane's work has drained, and an off lane's clock stands still in one-lane
+load. A macro is selected only for a valid sample, an upload access, a state
+clear or a BIST operation, so no macro is selected in idle and an off-lane
+macro is never selected in one-lane load.
 
 Clock tree
 ----------
@@ -438,9 +441,9 @@ clocked ahead of their read-data registers. The top's tree takes each
 lane's clock pin with the insertion delay of the lane's Liberty view, which
 lines the top's registers up with the lane's latest register. Buffers at
 each lane clock pin then bring the lane registers' mean latency, which the
-lane writes beside its views, within 0.05 ns of the mean of the top's
-registers, so port budgets count from the same mean in the top's own timing
-and in flat timing. The stream's two clock gates are delayed until their
+lane writes beside its views, to no more than 0.05 ns ahead of the mean of
+the top's registers in the flow's estimate, so port budgets count from
+nearly the same mean in the top's own timing and in flat timing. The stream's two clock gates are delayed until their
 registers sit 0.2 to 0.3 ns after the mean, because ``m_axis_tready`` must
 reach about 250 of them within its 4.2 ns budget. Port registers must stay
 within 0.5 ns of the mean.
@@ -565,10 +568,37 @@ margins, with two strips a net on each side (26 um on TopMetal1 and 11 um on
 TopMetal2, 5 um apart), since the kit wants a slit in TopMetal1 wider than
 30 um. TopMetal1 risers in both channels and in the spine, horizontal
 TopMetal2 straps (12 um wide, 40 um pitch) over the whole die connected to
-the lanes' TopMetal1 pins, and Metal1 rails in the spine. Each supply net is
-fed from five TopMetal2 taps on its outer ring strip, at 1/6, 1/2 and 5/6 of
-the width on the north edge and at 1/3 and 2/3 on the south edge. Wide TopMetal2 lines keep 5 um
-apart where they run side by side.
+the lanes' TopMetal1 pins, and Metal1 rails in the spine complete the grid.
+Wide TopMetal2 lines keep 5 um apart where they run side by side.
+
+Each supply net is fed from five TopMetal2 taps at the die edge. The tap
+places lie at 1/6, 1/2 and 5/6 of the width on the north edge and at 1/3 and
+2/3 on the south edge, and each place carries a VDD and a VSS tap, 11 um
+square, 10 to 15 um either side of it. The outer ring strip is VDD, so each
+VSS tap is a finger of TopMetal2 from the VSS strip to the edge through a gap
+in the VDD strip, with 5 um on either side. The grid script takes the nearest
+offset at which the gap cuts no via of the strip.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - VDD tap centres (um)
+     - VSS tap centres (um)
+   * - north, y = 1743.90
+     - 569.92, 1729.76, 2909.60
+     - 589.92, 1749.76, 2889.60
+   * - south, y = 6.24
+     - 1149.84, 2334.68
+     - 1169.84, 2304.68
+
+The straps reach the ring only through the TopMetal1 of the ring sides,
+channels and margins, so the tap current first spreads along the 11 um edge
+strips. Two additions carry it further. TopMetal1 lies under every
+TopMetal2 edge strip, joined by TopVia2 arrays, and it also keeps the VDD
+strip whole under the VSS gaps. The innermost ring strip and the outermost
+straps are both VSS, so short TopMetal2 spokes (12 um wide, 40 um pitch)
+join them along both edges.
 
 The static drop limit is 2% of the supply at 1.25 times full-load power,
 which is 1.6% at full-load power. The levels' drops add, so the lane gets
