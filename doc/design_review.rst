@@ -4,7 +4,7 @@ Design review
 The plan was reviewed before design work by readers who had no part in it and
 who worked concrete cases through it. A second reading of the plan added the
 cases S1 to S3, the specification work added K1 to K3, and work after the RTL
-freeze added K4 and K5. Each row gives the failing case as found, the fix in
+freeze added K4 to K7. Each row gives the failing case as found, the fix in
 the plan or the specification, and the testbench run or flow run that covers
 it. Runs are named by their plusargs
 (``test=NAME``) or by their record in ``runs/``.
@@ -162,6 +162,22 @@ it. Runs are named by their plusargs
        the word before or after the sample's write-back, and the interface
        states that outcome.
      - ``test=state_read``
+   * - K6
+     - high
+     - Every VSS tap lay on the second ring strip, behind the outer VDD
+       strip at the same x, and TopMetal2 is the kit's top layer, so the
+       chip grid could not reach a VSS tap without crossing VDD.
+     - Both taps of a place sit at the die edge, 10 to 15 um either side
+       of it. The VSS tap is a finger through a gap in the VDD strip.
+     - ``make handoff-check`` (each tap on a wire of its net at the die
+       edge) and sign-off ``ir`` fed at those taps
+   * - K7
+     - medium
+     - The lane's pins were placed by region constraints, so a netlist
+       change moved them, and could move them under the top's spine again.
+     - Every lane port has a fixed position computed from its interface
+       group and bit index on the south edge (Metal4, 1.92 um pitch).
+     - ``make check-floorplan-lane`` and its fault case
    * - K3
      - medium
      - With one skid entry kept for the last word, the word already in
