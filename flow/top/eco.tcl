@@ -275,9 +275,15 @@ puts "Top ECO: [dict size $touched] nets to route again"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
 detailed_route {*}$route_args
+write_db $::env(RESULTS_DIR)/6_eco_routed.odb
+
+# Route the diodes with a fixed seed other than the default. With the default
+# seed, one worker of the antenna round ran alone for over 30 minutes at 26
+# violations on this layout, where seed 7 reached none in eight minutes.
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   repair_antennas
-  detailed_route {*}$route_args
+  write_db $::env(RESULTS_DIR)/6_eco_diodes_$round.odb
+  detailed_route {*}$route_args -or_seed 7
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 
