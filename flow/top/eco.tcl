@@ -271,27 +271,16 @@ foreach net [dict values $touched] {
 }
 puts "Top ECO: [dict size $touched] nets to route again"
 
-# Route the touched nets, then repair antennas on them
+# Route the touched nets and place diodes where antennas break the rules.
+# The diodes are routed in a session of their own (eco_antennas.tcl): routed
+# in this one, one router worker of the antenna round ran alone for over 30
+# minutes at 26 violations on the layout with fixed lane pins, where a new
+# session from the written database reached none in eight minutes.
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
-set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
-detailed_route {*}$route_args
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
 write_db $::env(RESULTS_DIR)/6_eco_routed.odb
-
-# Route the diodes with a fixed seed other than the default. With the default
-# seed, one worker of the antenna round ran alone for over 30 minutes at 26
-# violations on this layout, where seed 7 reached none in eight minutes.
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+if {[check_antennas]} {
   repair_antennas
-  write_db $::env(RESULTS_DIR)/6_eco_diodes_$round.odb
-  detailed_route {*}$route_args -or_seed 7
 }
-check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
-
-# Fill the rows again and tie every new cell to the supplies
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-
-# Write the database as the fill stage of this variant
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+write_db $::env(RESULTS_DIR)/6_eco_diodes.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_eco_diodes.sdc
