@@ -10,9 +10,13 @@ ports and the register map are given in the *Kinglet-CAL specification* and
 the *Kinglet-CAL interface*. These notes cover what you need to place, feed,
 clock, reset and test the block.
 
-Every figure below comes from the layouts of commit ef729dd. The run that
-made it is named in its table and described in the last section (*Runs
-behind the figures*). The tables are refreshed at the release.
+Every figure names the run that made it in its table, and the last section
+(*Runs behind the figures*) describes those runs. A cell that reads
+``(release run)`` is filled from the release run of this commit, because the
+grid, the lane pins and the layouts have changed since the runs of commit
+ef729dd. Those changes did not alter the outline, the top's pin positions,
+the clocks, the resets or the scan and BIST figures, which still come from
+the runs of ef729dd.
 
 Outline
 -------
@@ -47,7 +51,12 @@ Outline
        each row
      - top layout
 
-The block was signed off only as drawn. Its abstract has no ``SYMMETRY``
+The lanes' signal pins are inside the block, on each lane's spine edge. They
+are fixed at the positions of the lane pin plan (*Kinglet-CAL
+specification*, section "Floorplan"), so a netlist change cannot move them
+under the top's wiring, and they need nothing from you.
+
+The block's sign-off covers it only as drawn. Its abstract has no ``SYMMETRY``
 statement, and every position in these notes is for R0. The block's Metal2
 to Metal5 tracks start at its origin with a pitch of 0.48 um in x and
 0.42 um in y. Place the origin on a multiple of those pitches if you want
@@ -57,8 +66,10 @@ Pins
 ----
 
 Every signal pin is a 0.20 x 0.72 um rectangle that touches the outline.
-Neighbouring pins alternate between two layers, so each pin has a free track
-of its own layer on either side. Buses run in bit order from bit 0, upward
+Neighbouring pins alternate between the two layers of their edge, so each pin
+has a free track of its own layer on either side. The layers of each edge are
+given in the *Kinglet-CAL interface*, section "Top-level ports", and the
+hand-off check reads them from there. Buses run in bit order from bit 0, upward
 on the west and east edges and eastward on the north and south edges, and
 even bits take the first layer of the pair. Positions are pin centres along
 the edge.
@@ -147,12 +158,16 @@ signal pins and the supply taps.
        lanes' Metal5 supply straps over the SRAMs
    * - TopMetal1
      - ring sides on the west and east edges (two 26 um strips a net),
-       supply risers in the channels and the spine, the lanes' supply pins
-       (4 um straps at 75.6 um pitch)
+       supply risers in the channels and the spine, an underlay under the
+       TopMetal2 ring strips of the north and south edges, joined to them by
+       TopVia2 arrays, and the lanes' supply pins (4 um straps at 75.6 um
+       pitch)
    * - TopMetal2
      - supply only, with ring strips on the north and south edges (two 11 um
-       strips a net), 12 um straps at 40 um pitch over the whole die, which
-       cover 60% of its area
+       strips a net), the VSS tap fingers through the outer VDD strip, 12 um
+       spokes of both nets between the ring and the outermost straps, and
+       12 um straps at 40 um pitch over the whole die (24 um of every 40 um
+       in the two nets)
 
 The outer ring strips lie 0.74 um inside the north and south edges. The
 kit's TM2.bR asks for 5 um between TopMetal2 lines that are wider than
@@ -163,14 +178,29 @@ yours that runs along the north or south edge must therefore stay at least
 Supply
 ------
 
+The block's grid is a TopMetal1 and TopMetal2 ring in the margins with four
+11 um TopMetal2 strips on the north and south edges (VDD, VSS, VDD, VSS from
+the die edge inward), TopMetal1 under those strips wherever the other net's
+risers leave room, TopMetal1 risers in the channels and the spine, and
+TopMetal2 straps over the whole die that join the lanes' TopMetal1 supply
+pins. The straps meet the ring in TopMetal2 along the north and south edges.
+VSS spokes cross the gap from the innermost ring strip to the outermost
+strap, which are both VSS, and VDD spokes run from the inner VDD strip to
+the outermost VDD strap through gaps cut in that VSS strip and strap. The
+*Kinglet-CAL specification*, section "Power grid", describes the grid and
+its sizes.
+
 Taps
 ~~~~
 
-Each supply net is fed at five taps on the outer TopMetal2 ring strip of
-that net, three on the north edge at 1/6, 1/2 and 5/6 of the die width and
-two on the south edge at 1/3 and 2/3. A tap is an 11 x 11 um square, the
-full width of its strip. The taps are the only supply pins of the abstract,
-and sign-off fed the grid at these squares and nowhere else.
+Each supply net is fed at five TopMetal2 taps at the die edge. The tap
+places lie at 1/6, 1/2 and 5/6 of the die width on the north edge and at 1/3
+and 2/3 on the south edge, and each place carries one VDD and one VSS tap,
+10 to 15 um either side of it. A tap is an 11 x 11 um square whose outer side
+lies 0.74 um inside the outline. The taps are the only supply pins of the
+abstract, and sign-off feeds the grid at these squares and nowhere else. The
+centres below are those of the *Kinglet-CAL specification*, section "Power
+grid".
 
 .. list-table::
    :header-rows: 1
@@ -182,78 +212,80 @@ and sign-off fed the grid at these squares and nowhere else.
      - At 1.25 times full load (mA)
    * - VDD
      - north
-     - 579.92, 1743.90
-     - 21.7
-     - 27.2
+     - 569.92, 1743.90
+     - (release run)
+     - (release run)
    * - VDD
      - north
-     - 1739.76, 1743.90
-     - 40.6
-     - 50.8
+     - 1729.76, 1743.90
+     - (release run)
+     - (release run)
    * - VDD
      - north
-     - 2899.60, 1743.90
-     - 21.5
-     - 26.9
+     - 2909.60, 1743.90
+     - (release run)
+     - (release run)
    * - VDD
      - south
-     - 1159.84, 6.24
-     - 28.1
-     - 35.1
+     - 1149.84, 6.24
+     - (release run)
+     - (release run)
    * - VDD
      - south
-     - 2319.68, 6.24
-     - 28.3
-     - 35.3
+     - 2334.68, 6.24
+     - (release run)
+     - (release run)
    * - VSS
      - north
-     - 579.92, 1727.90
-     - 20.1
-     - 25.1
+     - 589.92, 1743.90
+     - (release run)
+     - (release run)
    * - VSS
      - north
-     - 1739.76, 1727.90
-     - 47.7
-     - 59.7
+     - 1749.76, 1743.90
+     - (release run)
+     - (release run)
    * - VSS
      - north
-     - 2899.60, 1727.90
-     - 19.9
-     - 24.9
+     - 2889.60, 1743.90
+     - (release run)
+     - (release run)
    * - VSS
      - south
-     - 1159.84, 22.24
-     - 26.2
-     - 32.8
+     - 1169.84, 6.24
+     - (release run)
+     - (release run)
    * - VSS
      - south
-     - 2319.68, 22.24
-     - 26.2
-     - 32.7
+     - 2304.68, 6.24
+     - (release run)
+     - (release run)
 
-The currents were read from the static solution of the top's sign-off run
+The currents are read from the static solution of the top's sign-off run
 (``ir`` check, full-load workload, typical corner). Each is the sum of the
-branch currents that leave its tap square, and the five taps of each net add
-up to 140.2 mA, which is the run's 168.2 mW at 1.2 V. The middle north taps
-carry the most because the channel risers below them feed both lane rows.
-The last column is the first scaled by 1.25, since a static solution is
-linear in the load current.
+branch currents that leave its tap square, so the five taps of a net add up
+to the run's total power divided by 1.2 V. The last column is the first
+scaled by 1.25, since a static solution is linear in the load current.
 
-Note that the outer VDD strip is the outermost TopMetal2 shape on both edges and
-runs the whole width (x 0.74 to 3478.78 um), and every VSS tap lies 5 um
-inside it at the same x as a VDD tap. TopMetal2 is the top layer of the kit,
-so a chip strap cannot reach a VSS tap from outside the outline without
-crossing VDD. As drawn, the VSS taps can be fed only after the block's ring
-changes, for example by a break in the VDD outer strip at each VSS tap or by
-moving the two nets' taps apart. No such layout has been built or signed
-off, and the tap currents above would move with it.
+The outer ring strip is VDD on both edges, and each VDD tap is a square of
+it. Each VSS tap is the end of a TopMetal2 finger that runs from the VSS
+strip behind it through a gap in the VDD strip, 5 um clear of VDD on either
+side. Both taps of a place therefore reach the die edge, and you join each
+one with a TopMetal2 wire of its own net that comes in from outside the
+outline at a right angle to the edge. Centre the wire on the tap and make it
+no wider than the 11 um square, because the abstract blocks TopMetal2
+everywhere else in the outline, and a wider VSS wire would reach into the
+gap towards the VDD strip. The two taps of a place are 20 um apart, or 30 um
+at the south place at x = 2319.68 um, so both wires can leave the edge side
+by side at the full 11 um width with 9 um (19 um) between them, which meets
+TM2.bR.
 
 Static drop
 ~~~~~~~~~~~
 
 The limit is 2% of the supply per rail at 1.25 times full-load power, which
-is 1.6% at full load. The drops of the lane and the top add, so the lane has 0.3%
-and the top 1.3% of it. Both sign-off runs held their feeds at one ideal
+is 1.6% at full load. The drops of the lane and the top add, so the lane has
+0.3% and the top 1.3% of it. Both sign-off runs hold their feeds at one ideal
 voltage (the top at its five taps a net, the lane at its 21 TopMetal1 pin
 shapes a net), so the figures start at the taps.
 
@@ -267,23 +299,23 @@ shapes a net), so the figures start at the taps.
      - Left at full load
      - Left at 1.25 times full load
    * - VDD
-     - 1.283% (15.40 mV)
-     - 0.039% (0.46 mV)
-     - 1.322%
-     - 0.278% (3.3 mV)
-     - 0.348% (4.2 mV)
+     - (release run)
+     - (release run)
+     - (release run)
+     - (release run)
+     - (release run)
    * - VSS
-     - 1.205% (14.46 mV)
-     - 0.045% (0.54 mV)
-     - 1.249%
-     - 0.351% (4.2 mV)
-     - 0.438% (5.3 mV)
+     - (release run)
+     - (release run)
+     - (release run)
+     - (release run)
+     - (release run)
 
 The top drop is from the top's sign-off run and the lane drop from the
 lane's. Adding the two worst points is pessimistic, because they lie in
 different places. If your supply budget for the block counts from your
 pads, your grid may drop at most the remainder between the pads and the
-taps. The five taps of a net were held at one voltage, and a grid that
+taps. The five taps of a net are held at one voltage, and a grid that
 feeds them unevenly moves current between them. That was not simulated.
 
 Clocks
@@ -326,58 +358,58 @@ lanes together.
      - Fast (1.32 V, -40 C)
      - Source
    * - ``clk``, mean over the top's registers
-     - 3.468
-     - 2.140
-     - 1.408
+     - (release run)
+     - (release run)
+     - (release run)
      - top sign-off
-   * - ``clk``, all 9,221 clock pins, min / mean / max
-     - 2.614 / 3.432 / 3.772
+   * - ``clk``, every register and SRAM clock pin, min / mean / max
+     - (release run)
      - not run
-     - 1.038 / 1.390 / 1.528
+     - (release run)
      - flat clock tree
    * - ``clk`` port registers, offset from the flat mean
-     - -0.168 to +0.340
+     - (release run)
      - not run
-     - -0.047 to +0.138
+     - (release run)
      - flat clock tree
    * - ``clk`` port skew at the top's port registers (limit 0.5)
-     - 0.305
-     - 0.187
-     - 0.121
+     - (release run)
+     - (release run)
+     - (release run)
      - top sign-off
    * - ``reg_clk``, mean over the top's 61 registers
-     - 1.100
-     - 0.675
-     - 0.437
+     - (release run)
+     - (release run)
+     - (release run)
      - top sign-off
    * - Transition at ``clk`` with an ``sg13g2_buf_2`` driver
-     - 0.453
-     - 0.269
-     - 0.157
+     - (release run)
+     - (release run)
+     - (release run)
      - top sign-off
    * - Transition at ``reg_clk`` with an ``sg13g2_buf_2`` driver
-     - 0.315
-     - 0.189
-     - 0.112
+     - (release run)
+     - (release run)
+     - (release run)
      - top sign-off
    * - Load of the ``clk`` pin net (fF)
-     - 141.5
-     - 129.2
-     - 117.1
+     - (release run)
+     - (release run)
+     - (release run)
      - top sign-off
    * - Load of the ``reg_clk`` pin net (fF)
-     - 97.8
-     - 90.1
-     - 82.7
+     - (release run)
+     - (release run)
+     - (release run)
      - top sign-off
 
-The insertion delay includes the modelled driver's own delay into the pin
-(0.32 to 0.35 ns of ``clk`` at the slow corner). Buffers at each lane clock
-pin bring the lane's registers to the top's mean. In the flat check at the
-slow corner the four lanes' means lie at 3.406 to 3.464 ns against the top's
-3.466 ns, and the flat mean is 0.036 ns earlier than the top's own. The
-worst clock slew in the top at the typical corner is 97.1 ps (limit
-150 ps).
+The insertion delay includes the modelled driver's own delay into the pin.
+Buffers at each lane clock pin bring the mean latency of the lane's registers
+to no more than 0.05 ns ahead of the mean of the top's registers in the
+flow's estimate (*Kinglet-CAL specification*, section "Clock tree"). The
+flat clock tree check then gives each lane's mean and the flat mean at the
+slow and fast corners. The worst clock slew in the top at the typical corner
+is (release run), against a limit of 150 ps.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -386,10 +418,10 @@ Every input and output delay counts from the mean clock arrival at the top's
 own registers, not from the clock pin. In the SDC this is an input or output
 delay against the clock pin of the one register whose arrival lies nearest
 that mean. A sample input with its 3.8 ns may therefore arrive at the pin up
-to 3.8 ns after the clock edge reaches the block's registers, which is
-7.27 ns after the edge at the source at the slow corner. Every minimum delay
-is 0 ns. The block was timed with an ``sg13g2_buf_2`` driving every input
-and 20 fF on every output.
+to 3.8 ns after the clock edge reaches the block's registers. At the source
+that is the mean insertion delay above plus 3.8 ns. Every minimum delay is 0
+ns. The block was timed with an ``sg13g2_buf_2`` driving every input and 20
+fF on every output.
 
 .. list-table::
    :header-rows: 1
@@ -451,8 +483,8 @@ and 20 fF on every output.
 The table holds in modes ``func`` and ``mbist``. In ``shift`` every port is
 held to 40% of the 40 ns period (16 ns). In every mode the three mode pins
 are held at their values of the mode table by case analysis, so their delays
-time no path. With these budgets the
-two sign-off runs and flat timing gave the slack below (ns).
+time no path. The two sign-off runs and flat timing give the slack below
+(ns) with these budgets.
 
 .. list-table::
    :header-rows: 1
@@ -462,16 +494,16 @@ two sign-off runs and flat timing gave the slack below (ns).
      - Hold, fast, every mode
      - Source
    * - Top, lanes by their timing models
-     - +0.354
-     - +0.080
+     - (release run)
+     - (release run)
      - top sign-off
    * - Lane
-     - +0.238
-     - +0.050
+     - (release run)
+     - (release run)
      - lane sign-off
    * - Flat, each lane by its netlist and parasitics
-     - +0.156
-     - +0.033
+     - (release run)
+     - (release run)
      - flat timing
 
 What you must provide
@@ -482,9 +514,9 @@ What you must provide
   clock to the ``clk`` pin earlier than to your own registers by the
   insertion delay above, or time the port paths with the hand-off timing
   model, which carries the pin-to-register delays. The block's SDC sets no
-  source latency. Note that the insertion delay changes by 2.06 ns from the
-  slow to the fast corner, so a tree balanced at one corner leaves skew at
-  the other.
+  source latency. Note that the insertion delay is much shorter at the fast
+  corner than at the slow corner (table above), so a tree balanced at one
+  corner leaves skew at the other.
 - Keep the jitter at the pins and your skew to the block's mean within the
   0.25 ns setup and 0.05 ns hold uncertainty that the block reserved on
   every path, port paths included. If yours is larger, time the ports with
@@ -607,9 +639,9 @@ The 15 chains hold all 9,266 flops of the block. To shift:
    load the configuration, the tap coefficients and the tables again and
    clear the state (register ``CLEAR``), because scan leaves them undefined.
 
-The scan shift simulation on the final netlists shifted 791 cycles through
-all 15 chains, watching every internal reset and SRAM select, and found each
-chain intact at its traced length (netlist checks).
+The scan shift simulation on the ECO netlists of ef729dd shifted 791 cycles
+through all 15 chains, watching every internal reset and SRAM select, and
+found each chain intact at its traced length (netlist checks).
 
 Memory BIST
 ~~~~~~~~~~~
@@ -632,8 +664,8 @@ operations). To run it:
 
 While ``mbist_en`` is high, samples are ignored, table accesses are
 acknowledged without effect and read 0, and ``CLEAR`` writes are ignored.
-In the BIST simulation on the final netlists ``mbist_done`` rose 10,264
-cycles of ``clk`` after both resets had been released (87.1 us after
+In the BIST simulation on the ECO netlists of ef729dd ``mbist_done`` rose
+10,264 cycles of ``clk`` after both resets had been released (87.1 us after
 ``rst_n``), with ``mbist_fail`` low and register ``BIST`` reading
 ``0x00010000`` (netlist checks). The same check with one stuck read bit in a
 macro model sets that macro's fail bit.
@@ -661,38 +693,47 @@ load at most 40% of full load in both standard-cell and total power.
      - Source
    * - Full load
      - ``test=workload``, seed 1
-     - 168.2
-     - 92.7
-     - 75.5
-     - 140.2
-     - 1.28%, 1.20%
+     - (release run)
+     - (release run)
+     - (release run)
+     - (release run)
+     - (release run)
      - top and lane sign-off
    * - Idle
      - ``test=idle``, seed 2
-     - power record
-     - power record
-     - power record
-     - power record
-     - power record
-     - power record
+     - (release run)
+     - (release run)
+     - (release run)
+     - (release run)
+     - (release run)
+     - power workloads
    * - One-lane load
-     - ``test=one_lane``, seed 3
-     - power record
-     - power record
-     - power record
-     - power record
-     - power record
-     - power record
+     - ``test=one_lane``, seed 1
+     - (release run)
+     - (release run)
+     - (release run)
+     - (release run)
+     - (release run)
+     - power workloads
 
 All power is at the typical corner over the window of the workload that the
-bench marks. The full-load total is the top's sign-off figure, in which each
-lane counts with the 36.44 mW of its own sign-off run. Of those, the lane's
-SRAMs take 18.88 mW and its standard cells 17.55 mW. The top's own cells
-draw 22.50 mW, so the standard-cell and SRAM columns add the two runs. The
-idle and one-lane rows, and the drop of each workload, come from the power
-record of the three workloads that ``make power-workloads`` writes. That
-target runs the same power and drop checks at both levels for each
-workload.
+bench marks. ``make power-workloads`` runs sign-off's ``power`` and ``ir``
+checks at both levels for each workload and writes a table of the split. The
+lane's runs measure lane 0 (``u_lane0``). The bench picks the loaded lane of
+the one-lane run from its seed, and seed 1 loads lane 0. Each top run counts
+every lane at the power of the lane's run of the same workload, so the
+standard-cell column is the top's own cells plus four lanes' cells, and the
+SRAM column is four lanes' SRAMs. The supply current is the total at 1.2 V.
+
+In full load and idle every lane does the same work, so the top's run stands
+for the whole block. The top's one-lane run carries all four lanes at the
+loaded lane's power, so its drop in the table is an upper bound. The
+one-lane power is instead composed as ``make power-workloads`` does it, from
+the top's own cells, the loaded lane and three lanes at the lane's idle
+power. That target reads the loaded lane from the bench log and states in
+its table how it composed the figure. The run record *Workload power and
+static drop* describes the method and its figures on the layouts of ef729dd,
+when the one-lane run still loaded lane 2.
 
 Hand-off views
 --------------
@@ -701,10 +742,13 @@ Hand-off views
 their sizes and digests, from the two ECO databases that sign-off read and
 the lane views that the top was built on. ``make handoff-check`` compares
 the top's abstract, timing models and constraints with its netlist, layout
-and interface description, and ``make handoff-fault`` shows that check fail
-on damaged copies (a pin dropped, a tap moved, a setup arc shifted, an
-uncertainty raised). Their results are in the output of those targets and
-are not repeated here.
+and interface description. Among other things it holds every tap to the
+sign-off feed positions and checks that each lies on a TopMetal2 wire of its
+own net that reaches the die edge. ``make handoff-fault`` shows that check
+fail on damaged copies (a pin dropped, a tap moved, a setup arc shifted, an
+uncertainty raised). The *Kinglet-CAL hand-off* describes each view, how it
+is written and what the check compares. The results are in the output of
+those targets and are not repeated here.
 
 .. list-table::
    :header-rows: 1
@@ -723,7 +767,7 @@ are not repeated here.
      - ``kinglet_cal.lef``, ``kcal_lane.lef``
      - the top's ECO database with its taps as the only supply pins, and the
        lane's abstract
-     - ``make handoff-check`` (top)
+     - ``make handoff-check`` (top), taps included
    * - Timing model
      - ``kinglet_cal_slow.lib``, ``_typ.lib``, ``_fast.lib`` and the lane's
      - the top's netlist and parasitics with the lane models, one corner a
@@ -749,25 +793,31 @@ Abstracts
 ~~~~~~~~~
 
 The top's abstract has every signal pin of the *Pins* section at its edge,
-layer and position, and the ten taps of the *Supply* section as its only
-VDD and VSS pins. Every layer from Metal1 to TopMetal2 is blocked over the
-whole outline. The abstract carries no antenna figures. The lane's views
-are included for analysis below the top level. The top's layout already
-contains the lanes, so you need no lane view to place the block.
+layer and position, and the ten taps of the *Supply* section, each an 11 um
+square, as its only VDD and VSS pins. Every layer from Metal1 to TopMetal2
+is blocked over the whole outline. The abstract carries no antenna figures.
+The lane's views are included for analysis below the top level. The top's
+layout already contains the lanes, so you need no lane view to place the
+block.
 
 What was not run
 ----------------
 
 - No silicon exists. Every figure is from tools.
-- The layouts are those of ef729dd, and two script changes made since are
-  not in them. One lays TopMetal1 under the north and south ring strips.
-  The routed IR map of the top with that change gave 13.81 mV (1.151%) on
-  VDD, which is an estimate and not a sign-off run. The other is the
-  computed lane pin plan of the *Kinglet-CAL specification*, section
-  "Floorplan", whose positions differ from those of the signed-off lane.
-- The VSS taps cannot be reached from outside the outline on TopMetal2 (see
-  *Taps*). This was found by reading the layout. No run covers it.
+- The cells that read ``(release run)`` have no figure yet. Until the
+  release run of this commit ends, no sign-off run of the current layouts
+  (taps at the die edge, ring underlay, spokes, fixed lane pins) is behind
+  these notes.
+- No chip wire was drawn to a tap, and no DRC was run across the block edge
+  with one. The tap squares end 0.74 um inside the outline, and the
+  abstract's TopMetal2 obstruction covers the whole outline, so the strip
+  between the edge and each tap is obstruction in the abstract although the
+  layout has no shape there. A router that honours the obstruction may not
+  reach a tap. This was found by reading the abstract of ef729dd and the
+  scripts that write it, which have not changed since. No run covers it.
 - No chip grid was simulated. The drop is static with ideal, equal taps.
+  The top's one-lane run counts all four lanes at the loaded lane's power,
+  and no run measures the top with one loaded and three idle lanes.
   Dynamic drop was not analysed, and the tap and strap currents were not
   judged against electromigration limits.
 - Timing at the slow corner used 1.08 V at every cell with no drop applied.
@@ -802,6 +852,14 @@ What was not run
 Runs behind the figures
 -----------------------
 
+The figures marked ``(release run)`` come from the release run of this
+commit, ``make signoff`` with ``SIGNOFF_FLAGS=--release`` on a clean
+checkout, which rebuilds both levels to GDS and runs sign-off and every
+check below. The run is named in this table, with its commit and results,
+when it has ended. The rows at ef729dd are the runs whose figures the
+changes since that commit did not touch (the outline, the top's pins, scan
+and BIST).
+
 .. list-table::
    :header-rows: 1
 
@@ -810,36 +868,38 @@ Runs behind the figures
      - Run
      - Result
    * - top sign-off
-     - ef729dd
-     - ``signoff run signoff/kinglet_cal.toml`` on the top's ECO database.
-       The tap currents are read from the branch currents of its ``ir``
-       check.
-     - SIGNOFF PASS. ``make signoff`` on a clean clone of ef729dd repeated
-       the same figures.
+     - (release run)
+     - ``signoff run signoff/kinglet_cal.toml --release`` on the top's ECO
+       database. The tap currents are read from the branch currents of its
+       ``ir`` check.
+     - (release run)
    * - lane sign-off
-     - ef729dd
-     - ``signoff run signoff/kcal_lane.toml`` on the lane's ECO database
-     - SIGNOFF PASS, repeated by the same ``make signoff``
+     - (release run)
+     - ``signoff run signoff/kcal_lane.toml --release`` on the lane's ECO
+       database
+     - (release run)
    * - top layout
      - ef729dd
      - the top's ECO database from ``make top-eco``, which the top's
-       sign-off read, for pins, rings and outline
+       sign-off read, for the outline, the lane positions and the signal
+       pins. The scripts that set them have not changed since.
      -
    * - flat clock tree
-     - ef729dd
+     - (release run)
      - ``make clock-tree`` on the layouts that the two sign-off runs
        exported
-     - CLOCK TREE PASS, slow and fast
+     - (release run)
    * - flat timing
-     - ef729dd
+     - (release run)
      - ``make flat-timing`` on the same layouts
-     - FLAT TIMING PASS, every mode, slow and fast
+     - (release run)
+   * - power workloads
+     - (release run)
+     - ``make power-workloads``, sign-off's ``power`` and ``ir`` checks at
+       both levels for full load (seed 1), idle (seed 2) and one-lane load
+       (seed 1), and the table of the split
+     - (release run)
    * - netlist checks
      - ef729dd
      - ``make netlist-checks`` on the ECO netlists (scan shift, BIST)
      - scan and BIST PASS
-   * - routed IR map
-     - c2b06c0 on the layout of ef729dd
-     - ``flow/top/ir_routed.tcl``, which ``make top-ir-map`` runs, with
-       ``IR_GRID=flow/top/ring_underlay.tcl`` on the top's sign-off layout
-     - an estimate, not a sign-off run
