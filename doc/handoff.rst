@@ -54,9 +54,10 @@ damaged copies, which it must fail.
      - ``kinglet_cal.lef``, ``kcal_lane.lef``
      - ``write_abstract_lef -bloat_occupied_layers`` with the top's supply
        pins replaced by its taps. The lane's is its own view.
-     - The top's pins against the netlist, the interface's edges and the pin
-       layers below, obstructions on all seven layers, and the taps against
-       the specification and the ring strips of the layout. The lane's
+     - The top's pins against the netlist, the interface's edges and pin
+       layers, obstructions on all seven layers with TopMetal2 open only
+       between each tap and the outline, and the taps against the sign-off
+       power sources, each on a wire of its net at the die edge. The lane's
        abstract is not checked here.
    * - Timing models
      - ``kinglet_cal_slow.lib``, ``_typ``, ``_fast`` and the lane's views
@@ -70,16 +71,19 @@ damaged copies, which it must fail.
 Abstracts
 ~~~~~~~~~
 
-Signal pins on the north and south edges are on Metal2 and Metal4, and
-those on the west and east edges are on Metal3 and Metal5. Every layer from
-Metal1 to TopMetal2 is blocked over the whole outline but for the pins.
+Signal pins sit on the layers that the interface gives for their edge.
+Every layer from Metal1 to TopMetal1 is blocked over the whole outline but
+for the pins. TopMetal2 is blocked too, except for a channel from each tap
+to the outline: the ring keeps 0.74 um inside the outline, so your wire
+reaches that far into the block to land on a tap.
 
 In the layout, the supply pins of ``kinglet_cal`` cover the whole ring and
 strap grid. The abstract replaces them by the five TopMetal2 taps of each
 net, so that your grid joins the block where the IR-drop run fed it. The
 taps are placed by ``flow/handoff/abstract.tcl`` from the power sources of
-the sign-off configuration. Each is an 11 um square, the width of the outer
-ring strip under it.
+the sign-off configuration. Each is an 11 um square, the narrower side of
+the wire under it: the outer VDD strip for a VDD tap and the VSS finger for
+a VSS tap.
 
 Timing models
 ~~~~~~~~~~~~~

@@ -574,7 +574,7 @@ Wide TopMetal2 lines keep 5 um apart where they run side by side.
 Each supply net is fed from five TopMetal2 taps at the die edge. The tap
 places lie at 1/6, 1/2 and 5/6 of the width on the north edge and at 1/3 and
 2/3 on the south edge, and each place carries a VDD and a VSS tap, 11 um
-square, 10 to 15 um either side of it. The outer ring strip is VDD, so each
+square, 10 to 20 um either side of it (10 and 15 um on this floorplan). The outer ring strip is VDD, so each
 VSS tap is a finger of TopMetal2 from the VSS strip to the edge through a gap
 in the VDD strip, with 5 um on either side. The grid script takes the nearest
 offset at which the gap cuts no via of the strip.
@@ -595,10 +595,14 @@ offset at which the gap cuts no via of the strip.
 The straps reach the ring only through the TopMetal1 of the ring sides,
 channels and margins, so the tap current first spreads along the 11 um edge
 strips. Two additions carry it further. TopMetal1 lies under every
-TopMetal2 edge strip, joined by TopVia2 arrays, and it also keeps the VDD
-strip whole under the VSS gaps. The innermost ring strip and the outermost
-straps are both VSS, so short TopMetal2 spokes (12 um wide, 40 um pitch)
-join them along both edges.
+TopMetal2 edge strip, joined by TopVia2 arrays, and stops 2.5 um short of
+the other net's TopMetal1. It carries the VDD strip across a VSS gap
+wherever no VSS riser crosses there. TopMetal2 spokes, 12 um wide, join the
+ring to the outermost straps along both edges. The innermost ring strip and
+the outermost strap are both VSS, so short VSS spokes cross the gap between
+them every 40 um. VDD spokes run from the inner VDD strip to the outermost
+VDD strap through gaps cut in the VSS strip and strap, 5 um clear on either
+side, at an 80 um pitch wherever the cut meets no VSS via (14 an edge).
 
 The static drop limit is 2% of the supply at 1.25 times full-load power,
 which is 1.6% at full-load power. The levels' drops add, so the lane gets

@@ -62,7 +62,7 @@ stage = "layout"
 reason = "the flow swaps every flop for its scan twin after the floorplan and stitches three chains by placement"
 
 # Power workload, a run of the top's bench and the window of its FIGURE
-# lines. Give -D workload=idle -D seed=2 or -D workload=one_lane -D seed=3
+# lines. Give -D workload=idle -D seed=2 or -D workload=one_lane -D seed=1
 # for the other two.
 [vars]
 workload = "workload"

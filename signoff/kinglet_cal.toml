@@ -12,7 +12,7 @@ lane_views = "build/kcal_lane/views"
 lane_report = "build/signoff/kcal_lane/report.json"
 
 # Power workload, a run of the bench and the window of its FIGURE lines.
-# Give -D workload=idle -D seed=2 or -D workload=one_lane -D seed=3 for the
+# Give -D workload=idle -D seed=2 or -D workload=one_lane -D seed=1 for the
 # other two.
 workload = "workload"
 seed = "1"

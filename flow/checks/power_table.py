@@ -205,8 +205,8 @@ def main():
                    f"{netlist_ratios[key]:>9.1f}  {result}")
         if result != "met":
             failures.append(f"{key}: block {block_ratio:.1f}%, netlist {netlist_ratios[key]:.1f}%, limit {limit}%")
-    out.append("The lane column is one lane instance. The top's total counts the lanes at the power of their")
-    out.append("full-load run, so only its own cells are compared. The netlist column is the project's netlist")
+    out.append("The lane column is one lane instance. The top's total carries all four lanes at the power of")
+    out.append("the lane run of the same workload, so only its own cells are compared. The netlist column is the project's netlist")
     out.append(f"check ({options.netlist_power}, {netlist_corner}).")
     out.append("")
 

@@ -351,9 +351,25 @@ def main():
 
     # Obstructions by layer
     outline = (0.0, 0.0, width, height)
-    wrong = [layer for layer in LAYERS if outline not in macro["obstructions"].get(layer, [])]
-    item(not wrong, "lef obstructions", f"{len(LAYERS) - len(wrong)} of {len(LAYERS)} layers blocked over the outline"
-         + (": open on " + ", ".join(wrong) if wrong else ""))
+    wrong = [layer for layer in LAYERS if layer != "TopMetal2" and outline not in macro["obstructions"].get(layer, [])]
+    item(not wrong, "lef obstructions", f"{len(LAYERS) - 1 - len(wrong)} of {len(LAYERS) - 1} layers below TopMetal2"
+         " blocked over the outline" + (": open on " + ", ".join(wrong) if wrong else ""))
+
+    # TopMetal2 is blocked but for a channel from each tap to the outline
+    def overlap(a, b):
+        return max(0.0, min(a[2], b[2]) - max(a[0], b[0])) * max(0.0, min(a[3], b[3]) - max(a[1], b[1]))
+    blocked = macro["obstructions"].get("TopMetal2", [])
+    channels = []
+    for net in ("VDD", "VSS"):
+        for layer, x1, y1, x2, y2 in pins.get(net, {}).get("shapes", []):
+            channels.append((x1, y2, x2, height) if y2 > height / 2 else (x1, 0.0, x2, y1))
+    open_area = width * height - sum((r[2] - r[0]) * (r[3] - r[1]) for r in blocked)
+    channel_area = sum((c[2] - c[0]) * (c[3] - c[1]) for c in channels)
+    crossed = [c for c in channels if any(overlap(c, r) > 1e-6 for r in blocked)]
+    tm2_ok = bool(blocked) and len(channels) == 10 and not crossed and abs(open_area - channel_area) < 0.01
+    item(tm2_ok, "lef TopMetal2 blockage", f"{len(blocked)} rectangles, open only between the {len(channels)} taps and"
+         f" the outline ({open_area:.2f} um2 open, {channel_area:.2f} um2 of channels)"
+         + (f": {len(crossed)} channels blocked" if crossed else ""))
 
     # Supply taps against the specification and the layout's ring strips
     code, text = run(["openroad", "-exit", "-no_init", "flow/checks/views_supply.tcl"],

@@ -68,4 +68,53 @@ foreach net {VDD VSS} {
 
 # Write the abstract, every occupied layer blocked but for the pins
 write_abstract_lef -bloat_occupied_layers $::env(HANDOFF_LEF)
+
+# Open the TopMetal2 blockage between each tap and the die edge. The ring
+# stays 0.74 um inside the outline, so the chip's wire must reach that far
+# in to land on a tap.
+set die [$block getDieArea]
+set width [expr {[$die dx] / double($dbu)}]
+set height [expr {[$die dy] / double($dbu)}]
+set north {}
+set south {}
+foreach net {VDD VSS} {
+  foreach bpin [[$block findBTerm $net] getBPins] {
+    foreach box [$bpin getBoxes] {
+      set x0 [expr {[$box xMin] / double($dbu)}]
+      set x1 [expr {[$box xMax] / double($dbu)}]
+      if {[$box yMax] > [$die yMax] / 2} {
+        lappend north [list $x0 $x1 [expr {[$box yMax] / double($dbu)}]]
+      } else {
+        lappend south [list $x0 $x1 [expr {[$box yMin] / double($dbu)}]]
+      }
+    }
+  }
+}
+set edge_north [expr {min({*}[lmap tap $north {lindex $tap 2}])}]
+set edge_south [expr {max({*}[lmap tap $south {lindex $tap 2}])}]
+proc band_pieces {taps y0 y1 width} {
+  set rects {}
+  set start 0.0
+  foreach tap [lsort -real -index 0 $taps] {
+    lappend rects [format "     RECT  %.3f %.3f %.3f %.3f ;" $start $y0 [lindex $tap 0] $y1]
+    set start [lindex $tap 1]
+  }
+  lappend rects [format "     RECT  %.3f %.3f %.3f %.3f ;" $start $y0 $width $y1]
+  return $rects
+}
+set rects [list [format "     RECT  0 %.3f %.3f %.3f ;" $edge_south $width $edge_north]]
+lappend rects {*}[band_pieces $north $edge_north $height $width] {*}[band_pieces $south 0.0 $edge_south $width]
+set handle [open $::env(HANDOFF_LEF)]
+set text [read $handle]
+close $handle
+set whole [format "    LAYER TopMetal2 ;\n     RECT  0 0 %s %s ;" [string trimright [string trimright [format %.3f $width] 0] .] \
+  [string trimright [string trimright [format %.3f $height] 0] .]]
+if {[string first $whole $text] < 0} {
+  error "handoff abstract: no whole-outline TopMetal2 blockage to open"
+}
+set text [string map [list $whole "    LAYER TopMetal2 ;\n[join $rects \n]"] $text]
+set handle [open $::env(HANDOFF_LEF) w]
+puts -nonewline $handle $text
+close $handle
+puts "handoff abstract: TopMetal2 blockage opened at [expr {[llength $north] + [llength $south]}] taps"
 puts "handoff abstract: wrote $::env(HANDOFF_LEF)"
