@@ -198,11 +198,7 @@ read_sdc constraints/kinglet_cal_func.sdc
 set_propagated_clock [all_clocks]
 stream_parasitics
 
-# Let this last repair change a cell's footprint. Held to equal footprints,
-# it left a single-drive buffer on 750 um of a pass-through enable (862 fF)
-# and an output buffer on 1.3 mm to its port (351 fF), both over 300 fF.
-# The legalization below moves the resized cells.
-repair_design -slew_margin 10 -cap_margin 20
+repair_design -slew_margin 10 -cap_margin 10 -match_cell_footprint
 set slow_nets 0
 foreach net [get_nets *] {
   set driver [get_pins -quiet -of_objects $net -filter "direction == output"]

@@ -2,7 +2,7 @@
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/6_eco_diodes.odb
+read_db $::env(RESULTS_DIR)/6_eco_electrical.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(TOP_FLOW)/grt_pre.tcl
 
