@@ -58,6 +58,13 @@ global_connect
 puts "Top ECO: $changed new or resized cells for slew and capacitance"
 
 # Give the changed nets their guides, and leave the detailed route to the
-# next session
+# next session. Extraction leaves off-grid pieces in the wires, which the
+# router refuses, so every signal wire goes and the next session routes all
+# nets again from their guides.
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_electrical_congestion.rpt
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
 write_db $::env(RESULTS_DIR)/6_eco_electrical.odb
