@@ -35,6 +35,59 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 20
 
+# Buffer halfway along every net that repair_design leaves within 20% of
+# its limit. It does not split a driver's wire to an output port, and left
+# 374 fF on output buffers that drive 1.3 mm to the east edge and 3.97 ns at
+# the diodes of a lane input net.
+set_max_capacitance 0.24 [current_design]
+set_max_transition 2.0 [current_design]
+set violators $::env(REPORTS_DIR)/eco_electrical_violators.rpt
+report_check_types -max_slew -max_capacitance -violators -no_line_splits > $violators
+set nets [dict create]
+set handle [open $violators]
+while {[gets $handle line] >= 0} {
+  if {[regexp {^(\S+)\s.*\(VIOLATED\)} $line -> name] && [llength [set pin [get_pins -quiet $name]]] == 1} {
+    set net [get_nets -quiet -of_objects $pin]
+    if {[llength $net] == 1} {
+      dict set nets [get_full_name $net] $net
+    }
+  }
+}
+close $handle
+set halfway 0
+dict for {name net} $nets {
+  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {[llength $driver] != 1} {
+    continue
+  }
+  lassign [[sta::sta_to_db_pin $driver] getAvgXY] - driver_x driver_y
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+  foreach pin $loads {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] - x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    incr count
+  }
+  set ports [get_ports -quiet -of_objects $net]
+  foreach port $ports {
+    set box [[sta::sta_to_db_port $port] getBBox]
+    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2}]
+    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2}]
+    incr count
+  }
+  if {$count == 0} {
+    continue
+  }
+  set middle [list [expr {($driver_x + $sum_x / $count) / 2000.0}] [expr {($driver_y + $sum_y / $count) / 2000.0}]]
+  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [concat $loads $ports] -location $middle \
+    -buffer_name electrical_buffer_[incr halfway]
+  puts "Top ECO: buffer halfway on $name"
+}
+puts "Top ECO: $halfway nets buffered halfway"
+
 # Legalize only new and resized cells
 set held {}
 set changed 0
