@@ -24,3 +24,9 @@ top-ready-hold,kinglet_cal,eco,56502ce,0.609,0,0.079,,,,"ready nets kept out of 
 top-final,kinglet_cal,signoff,ef729dd,0.354,0,0.080,,0,186950,"ECO buffers loads over 1.8 ns; SIGNOFF PASS; IR 1.28%; flat timing, flat clock tree and netlist checks pass"
 lane-final,kcal_lane,signoff,ef729dd,0.238,0,0.050,,0,268790,"lane SRAMs by the bench model and the lane-level extra bench; SIGNOFF PASS, mutants 26 of 30 and 14 of 20"
 make-signoff-clean,both,signoff,ef729dd,0.354,0,0.080,,0,186950,"make signoff on a clean clone in 86 minutes: both levels rebuilt to ECO GDS, SIGNOFF PASS at both levels with --record (lane +0.238 ns setup, +0.050 ns hold), every own check and fault case passes; figures equal the development runs"
+lane-pins-place,kcal_lane,grt,179ca77,0.170,0,0.049,0,,,"fixed lane pin plan, control group at 940.80 um; 0 overflow; floorplan check passes and fails on its fault (runs/kcal_lane_pins.rst)"
+top-ir-map-ef729dd,kinglet_cal,signoff,ef729dd,,,,,,,"routed IR map of the signed-off top: VDD 15.40 mV, VSS 14.46 mV; with underlay, edge taps and spokes of both nets applied to the same database 9.47 and 9.56 mV (runs/kinglet_cal_ir_routed.rst)"
+lane-dev-release,kcal_lane,signoff,d761486,0.184,0,0.049,,0,270133,"state-read fix and fixed pins; signoff --release SIGNOFF PASS (30 passed), IR 0.070%, 36.85 mW"
+top-dev-grid,kinglet_cal,signoff,f9e3bbd,,,,,0,,"new grid and lane views; top ECO routing hung in its antenna round (one worker over 30 minutes at 26 violations), stopped"
+top-dev-antennas,kinglet_cal,signoff,71ab990,,,,,0,,"diodes routed in a new session (0 violations); sign-off: DRC, LVS, routing, IR (VDD 0.85%, VSS 0.74%) pass, slack pass, electrical FAIL: 5 slew pins (diodes on a 0.74 pF scan net) and 29 capacitance pins (an output buffer on 1.3 mm)"
+top-dev-footprint,kinglet_cal,eco,8f70095,-0.154,,0.066,,,,"last ECO repair allowed to resize: electrical still fails on the same nets and setup -0.154 ns; replaced by a repair on the routed wires (eco_electrical.tcl)"
