@@ -99,11 +99,38 @@ with one tap, 14,267 with two and 18,572 with three).
 Planned size
 ------------
 
-The trial synthesis corrected the plan's estimates. A lane is planned at
-about 14,200 cells at synthesis (1,937 flops) and about 16,400 after scan,
-repair and the clock tree. The top's own logic is planned at about 5,000
-cells (1,514 flops), not 11,000, because the units of the plan need no
-more.
+The trial synthesis corrected the plan's estimates. Each level is planned at
+the size that sign-off counts in its own netlist, with the lanes outside the
+top's count:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Logic cells
+     - Synthesized cells
+     - Flops
+     - Placed cells
+   * - ``kcal_lane``
+     - 13,500
+     - 14,400
+     - 1,938
+     - 16,600
+   * - ``kinglet_cal``, its own logic
+     - 5,700
+     - 6,300
+     - 1,514
+     - 10,800
+
+Logic cells are the cells of the synthesized netlist without buffers and
+tie cells, which sign-off's size check counts against its limit.
+Synthesized cells include them. Placed cells are the final layout's
+instances without fill and macros, after scan, timing repair, the clock
+tree, antenna diodes and the ECO. The whole block then holds about 77,000
+placed cells (the top's 10,800 and four lanes of 16,600), against the
+requirement's estimate of about 75,000. The requirement's estimate of
+11,000 cells for the top's own logic assumed more than the units of the
+plan need.
 
 Lane pipeline
 -------------

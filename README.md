@@ -13,99 +13,127 @@ BIST, resets and clock gating.
 
 ![Routed top level with its four lanes](runs/kinglet_cal_route.png)
 
-**Status: both levels give SIGNOFF PASS** on the layouts rebuilt from the
-frozen RTL (commit ef729dd, runs in `runs/signoff.csv`), and the project's
-own checks pass on them. RTL freeze is declared at commit f39df42, the first
-whose RTL passes the bench, gate simulation from random starts, coverage and
-mutants at the top. From there an RTL change needs a reason from a report, a
-review or a failing test, written in its commit. No RTL has changed since.
-`make signoff` on a clean clone of ef729dd rebuilt both levels from RTL to
-their ECO'd GDS, gave SIGNOFF PASS at both levels with `--record` (the
-figures in `runs/signoff.csv` are from that run), and passed every own check
-and its fault case, in 86 minutes on this machine. Its figures equal those
-of the development runs below.
+**Status.** The lane partition gives SIGNOFF PASS under the release bars
+(`signoff run signoff/kcal_lane.toml --release`, development run of commit
+d761486, whose lane inputs equal those of the release commit). The top has
+been rebuilt on a new supply grid with fixed lane pins, and its sign-off
+under the release bars is the open step: a clean-checkout `make signoff
+SIGNOFF_FLAGS="--release --record"` of commit 84fd851 is running, and the
+figures of the top column below come from earlier development runs named in
+each row until it ends. The previous sign-off (both levels SIGNOFF PASS at
+ef729dd) no longer describes this layout. RTL freeze is at f39df42, and the
+one RTL change since (c1cf121) gives its failing test as the reason.
 
 ## Targets and results
 
-The lane figures are from its full sign-off run on its ECO database at
-commit ef729dd (`signoff run signoff/kcal_lane.toml -j 4`, SIGNOFF PASS).
-The top figures are from its full run with `--record` on its ECO database of
-the same commit (SIGNOFF PASS). The run record of the rebuild is
-`runs/kinglet_cal_rebuild.rst`.
+The lane column is the development sign-off run at d761486 (`--release`,
+SIGNOFF PASS, 30 checks passed). The top column names its run in each row.
 
 | Target | Required | Lane | Top |
 |---|---|---|---|
-| Setup slack, slow corner, every mode | >= 0 | +0.238 ns | +0.354 ns |
-| Hold slack, fast corner, every mode | >= 0 | +0.050 ns | +0.080 ns |
-| Static IR drop at full load | 0.3% lane, 1.3% top | 0.045% | 1.28% (15.40 mV at 168.2 mW) |
-| DRC (kit deck, no waiver), LVS, equivalence, crossings | clean | clean | clean |
-| Antenna, routing, grid, placement | pass | pass | pass |
-| Clock slew at typical | <= 150 ps | 69.7 ps | 97.1 ps |
-| Port-register skew (level's own mean) | 500 ps with macros | 156 ps | 305 ps |
-| Slew, capacitance and fanout | Liberty's and the SDC's limits | met | met |
-| Burst of 2,048 samples | 512 cycles | | 512 (`bench_burst_cycles`) |
-| Input to output latency | <= 14 cycles | | 11 at full load, 14 at most in any run |
-| Line and branch coverage | >= 90% | 100% and 99.0% | 100% and 99.2% |
-| Mutants caught (all, control) | 85%, 70% | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 |
-| Gate simulation from random starts | every run passes | 22 of 22 | 22 of 22 |
-| Flat timing, every mode, slow and fast | >= 0 | | setup +0.156 ns, hold +0.033 ns |
-| Flat clock tree: port registers from the flat mean, SRAMs before their read registers | 500 ps, <= 0 | | +0.340 ns, -0.182 ns (pass) |
-| TopMetal2 wide-line spacing (TM2.bR) | >= 5 um | | 5.00 um, 0 pairs under (floorplan database and GDS) |
-| Flops behind clock gates | >= 90% | 98.7% | 98.3% of the top's own, 98.6% overall |
-| Idle standard-cell power | <= 15% of full load | | 4.8% |
-| One-lane load | <= 40% of full load | | 28.7% cells, 26.9% total |
-| SRAMs selected in idle, off-lane in one-lane load | none | | none |
-| Scan shift through all 15 chains, four-state reset, BIST on the netlist | pass | pass | pass (BIST done after 10,264 cycles, no fail) |
-| Cells (synthesized, planned 16,000 and 11,000) | | 14,272 | 6,308 |
-| Full-load power (typical corner, workload run) | | 36.4 mW | 168.2 mW, 145.7 mW of it in the four lanes |
+| Setup slack, slow corner, every mode | >= 0 | +0.184 ns | release run |
+| Hold slack, fast corner, every mode | >= 0 | +0.049 ns | release run |
+| Static IR drop at full load | 0.3% lane, 1.3% top (1.17% aimed) | 0.070% | 0.85% VDD, 0.74% VSS (sign-off `ir`, development run of 71ab990) |
+| DRC (kit deck, no waiver), LVS | clean | clean | clean (development run of 71ab990) |
+| Electrical (slew, capacitance, fanout) | Liberty's and the SDC's limits | met | failed at 71ab990 (5 slew, 29 capacitance pins); the ECO's electrical stage of 84fd851 is in the release run |
+| Outline (goal) | 1,167,000 and 6,090,000 um2 | 1,166,797 um2 | 6,089,647 um2 |
+| Clock slew at typical | <= 150 ps | 87.0 ps | release run |
+| Port-register skew | 500 ps with macros | 343 ps | release run |
+| Burst of 2,048 samples | 512 cycles | 512 (`bench_burst_cycles`) | 512 |
+| Input to output latency | <= 14 cycles | 11 | 11 |
+| Line and branch coverage | >= 90% | 100% and 98.1% | release run |
+| Mutants caught, top bench alone (all, control) | 85%, 70% | 29 of 30, 18 of 20 | release run |
+| Gate simulation from random starts | every run passes | 24 of 24 | release run |
+| Cells (synthesized, planned) | | 14,392 (plan 14,400) | 6,308 (plan 6,300) |
+| Full-load power (typical corner) | | 36.85 mW | 170 mW (71ab990) |
 
-The lane's mutant figures count its lane-level bench (`tb/kcal_lane_tb.sv`),
-an extra bench of its sign-off, which does not count at a release. The top
-bench alone catches the same 26 of 30 and 14 of 20 lane mutants (see
-`runs/kcal_lane_signoff.rst`). Flat timing (`make flat-timing`) and the flat
-clock tree (`make clock-tree`, `runs/clock_tree.rst`) read both levels'
-final netlists and sign-off extractions, each lane by its instance path. The
-power ratios, clock-gate share, SRAM selects, scan shift, four-state reset
-and BIST rows are the project's netlist checks (`make netlist-checks`) on
-the final ECO netlists at the typical corner. Each own check was also seen
-to fail on its deliberate fault (`make netlist-faults`, `make
-clock-tree-fault`, `make top-tm2-gds-fault`) on the same databases.
+Flat timing, the flat clock tree, the netlist checks (four-state reset, scan
+shift, BIST, clock gating, SRAM selects, idle and one-lane power), TM2.bR on
+the GDS, the workload power and IR table, the worst paths and the hand-off
+views are made by the same `make signoff` run and are not yet measured on
+this layout.
 
-## Open items
+## Closed and open
 
-- The lane's extra bench does not count at a release. Without it the lane's
-  mutant figures rest on the top bench alone, which also reaches 26 of 30
-  and 14 of 20 with the bench SRAM model.
-- Survivors left in the lane draw (reset of the BIST checker register, the
-  tap product's reset retiming, the state read select, the lane root-gate
-  enable terms, the gain and M1 read gates) change only power or nothing
-  at the lane's ports under the stated modes.
-- A state table read can meet a write-back of the same word on one edge in
-  a lane (a read waits for a free port A only), although the interface says
-  that a read and a write never meet at one address on the same edge. No
-  test reaches it, the specification does not state the result, and the RTL
-  is unchanged.
-- The top IR drop is 1.28% against its 1.3% share, with the taps on the
-  outer of the two ring strips of each net.
+Closed in this round (commits after ef729dd):
+
+- A state read that met a write-back of its word returned undefined data.
+  Bench run `test=state_read` fails on the frozen RTL, the lane now waits for
+  a cycle without a write-back, and the interface gives the outcome (design
+  review K5, `runs/state_read.rst`).
+- Lane pins are fixed at positions computed from their interface group and
+  bit index, and the floorplan check holds each to its place (K7,
+  `runs/kcal_lane_pins.rst`).
+- The top bench alone catches 29 of 30 and 18 of 20 lane mutants; the three
+  survivors change nothing at a port or macro pin (`runs/kcal_lane_signoff.rst`).
+- The top grid: taps of both nets at the die edge (the VSS taps were
+  unreachable, K6), a TopMetal1 underlay under the ring edges and TopMetal2
+  spokes to the straps bring the top's drop from 1.28% to 0.85%
+  (`runs/kinglet_cal_ir_routed.rst`).
+- Planned size per level as sign-off counts it (specification, Planned size),
+  worst paths per level and mode (`make worst-paths`), power and IR of the
+  three workloads (`make power-workloads`, `runs/power.rst`), hand-off views
+  (`make handoff`), and integration notes (`doc/integration.rst`).
+
+Open:
+
+- The top's sign-off on commit 84fd851 (the release run) has not ended. Its
+  ECO was changed twice during this round: the antenna round's diodes are
+  routed in a session of their own after a router worker ran for over 30
+  minutes, and slew and capacitance are repaired on the routed wires after
+  sign-off's electrical check failed on output and scan nets.
+- The release run's clone built the lane and the top's stages before the ECO
+  at commit 71ab990 and moved to 84fd851 before the ECO; the lane's inputs
+  and those of the top's earlier stages are equal in both commits, so make
+  did not rebuild them.
+- The lane's own drop and the top's drop are added at their worst points,
+  and the chip grid between the pads and the taps is not simulated.
+- The integration notes carry `(release run)` where a figure of the release
+  run is still to be filled in.
+
+## Hand-off views
+
+`make handoff` builds every view from the signed-off databases into
+`build/handoff/` (nothing of it is committed), and `make handoff-check`
+reads the top's abstract and timing models back against the netlist, the
+interface and the top's own timing (`make handoff-fault` shows it fail on
+damaged copies). The notes for the chip team are in `doc/integration.rst`
+and the views are described in `doc/handoff.rst`.
+
+| View | Files in `build/handoff/` | Built by |
+|---|---|---|
+| GDS of both levels | `kinglet_cal.gds`, `kcal_lane.gds` | `make handoff` (copies of the ECO'd streams) |
+| Netlists, without and with supply pins | `kinglet_cal.v`, `kinglet_cal.pg.v`, `kcal_lane.v`, `kcal_lane.pg.v` | `make handoff` |
+| SPEF at slow, typical and fast | `kinglet_cal_{slow,typ,fast}.spef`, `kcal_lane_{slow,typ,fast}.spef` | `make handoff` (the sign-off extractions) |
+| SDC by mode | `kinglet_cal_{func,shift,mbist}.sdc` | `make handoff` |
+| LEF abstracts | `kinglet_cal.lef` (taps as supply pins), `kcal_lane.lef` | `make handoff` |
+| Liberty models at slow, typical and fast | `kinglet_cal_{slow,typ,fast}.lib`, the lane's `kcal_lane_*.lib` | `make handoff`, one session a corner |
+| Power and IR of the three workloads | `build/checks/power_workloads.txt` | `make power-workloads` (record `runs/power.rst`) |
 
 ## Building
 
 You need the machine's `signoff` command (the project's sign-off),
 OpenROAD-flow-scripts with OpenROAD and Yosys, Verilator, Icarus Verilog,
-KLayout and the IHP SG13G2 PDK in `$PDK_ROOT`. Make `build/` a link to a
-folder outside the checkout first, since the flows write several gigabytes.
+KLayout, ngspice and the IHP SG13G2 PDK in `$PDK_ROOT`. Make `build/` a link
+to a folder outside the checkout first, since the flows write several
+gigabytes.
 
 | Command | What it does |
 |---|---|
-| `make test` | The test command, as CI runs it: bench, mutants and coverage on the RTL, the lane flow through placement with its floorplan, scan and constraint checks, and the top's constraint check |
-| `make bench` | The self-checking testbench (eleven runs) through `signoff --only lock,design,bench` |
+| `make test` | The test command, as CI runs it: bench, mutants and coverage on the RTL, the lane flow through placement with its floorplan, pin, scan and constraint checks, and the top's constraint check |
+| `make bench` | The self-checking testbench (twelve runs) through `signoff --only lock,design,bench` |
 | `make lane-eco lane-views` | The lane from RTL to its ECO'd GDS and its LEF and Liberty views |
 | `make top-eco` | The top on the lane views, to its ECO'd GDS |
-| `make signoff` | Every level from a clean checkout, then `signoff run --record` on both levels and the own checks; passes only on SIGNOFF PASS at both levels |
+| `make signoff` | Both levels from a clean checkout, `signoff run` on each (`SIGNOFF_FLAGS`, default `--record`; a release adds `--release`), every own check and its fault case, the three workloads' power and the hand-off views; passes only on SIGNOFF PASS at both levels |
 | `make netlist-checks` | Four-state reset, scan shift, memory BIST, clock gating, SRAM selects and power ratios on the final netlists |
 | `make flat-timing` | Flat timing of the top with each lane by its instance path, every mode at the slow and fast corners |
 | `make clock-tree` | Flat clock insertion delay, port-register offsets and SRAM clock order (`make clock-tree-fault` shows it fail) |
+| `make worst-paths` | Five worst setup and hold paths per level and mode, with what limits each |
+| `make power-workloads` | Power and static drop of full load, idle and one-lane load at both levels, and the combined drop at 1.25 times full-load power |
+| `make top-ir-map` | The top's drop by region from its sign-off run |
 | `make top-tm2-gds` | TM2.bR on the top GDS (`make top-tm2-gds-fault` shows it fail) |
+| `make check-floorplan-lane` | Floorplan, pin plan and scan targets of the placed lane (`make check-floorplan-fault` shows it fail) |
+| `make handoff handoff-check` | The hand-off views and their check |
 
 Stages rerun when the content of their inputs changes, not their dates.
 
@@ -118,8 +146,9 @@ Stages rerun when the content of their inputs changes, not their dates.
 | `tb/` | Top-level testbench, lane-level testbench and SRAM models |
 | `constraints/` | SDC per level and mode |
 | `flow/lane/`, `flow/top/` | ORFS configurations, hook scripts and make rules |
-| `flow/checks/` | Floorplan and scan check, flat timing, flat clock tree, TM2.bR on the GDS |
+| `flow/handoff/` | Hand-off views |
+| `flow/checks/` | Floorplan and pin check, flat timing, flat clock tree, worst paths, workload power table, views check, TM2.bR on the GDS |
 | `tests/netlist/` | Netlist checks and their deliberate faults (in `tests/cases/`) |
 | `signoff/` | Sign-off configurations, locked limits and open items |
-| `doc/` | Specification, interface, design review |
+| `doc/` | Specification, interface, integration notes, hand-off views, design review |
 | `runs/` | Table of runs, run records, pictures |
