@@ -81,7 +81,11 @@ Open:
   ECO was changed twice during this round: the antenna round's diodes are
   routed in a session of their own after a router worker ran for over 30
   minutes, and slew and capacitance are repaired on the routed wires after
-  sign-off's electrical check failed on output and scan nets.
+  sign-off's electrical check failed on output and scan nets. A development
+  run of that repair stage (on an ECO variant that was later reverted) left
+  two capacitance pins over 300 fF, at 303.6 and 328.2 fF, with setup
+  +0.137 ns and hold +0.066 ns, so the top may still miss `electrical` by a
+  few pins.
 - The release run's clone built the lane and the top's stages before the ECO
   at commit 71ab990 and moved to 84fd851 before the ECO; the lane's inputs
   and those of the top's earlier stages are equal in both commits, so make
