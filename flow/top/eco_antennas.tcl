@@ -1,17 +1,24 @@
-# Top ECO antenna rounds
+# Top ECO antenna round
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/6_eco_electrical.odb
+set round $::env(TOP_ECO_ROUND)
+read_db $::env(TOP_ECO_ROUTE_INPUT)
 source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(TOP_FLOW)/grt_pre.tcl
+puts "Top ECO: antenna round $round from $::env(TOP_ECO_ROUTE_INPUT)"
 
-# Route the diodes, then repair and route again while antennas remain
-set route_args [list -output_drc $::env(REPORTS_DIR)/eco_antenna_route_drc.rpt -verbose 1 -or_seed 7]
-detailed_route {*}$route_args
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+# Route every net from its guides
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_antenna_route_drc_$round.rpt -verbose 1 -or_seed 7
+
+# Place diodes and leave their route to a new session while antennas remain.
+# Routed in the session that placed them, one router worker twice ran alone
+# for over 20 minutes, where a new session reached no violation.
+if {$round < 3 && [check_antennas]} {
   repair_antennas
-  detailed_route {*}$route_args
+  write_db $::env(RESULTS_DIR)/6_eco_round_[expr {$round + 1}].odb
+  puts "Top ECO: antennas remain after round $round"
+  exit
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 

@@ -80,7 +80,15 @@ $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/finish.done $(TOP_STAMPS)/eco.digest
 	@mkdir -p $(TOP_ECO_RESULTS)
 	$(TOP_ORFS_ECO) run RUN_SCRIPT=flow/top/eco.tcl RUN_LOG_NAME_STEM=eco TOP_ECO_START=$(TOP_RESULTS)/6_final.odb
 	$(TOP_ORFS_ECO) run RUN_SCRIPT=flow/top/eco_electrical.tcl RUN_LOG_NAME_STEM=eco_electrical
-	$(TOP_ORFS_ECO) run RUN_SCRIPT=flow/top/eco_antennas.tcl RUN_LOG_NAME_STEM=eco_antennas
+	rm -f $(TOP_ECO_RESULTS)/6_1_fill.odb $(TOP_ECO_RESULTS)/6_eco_round_*.odb
+	input=$(TOP_ECO_RESULTS)/6_eco_electrical.odb; \
+	for round in 0 1 2 3; do \
+	  $(TOP_ORFS_ECO) run RUN_SCRIPT=flow/top/eco_antennas.tcl RUN_LOG_NAME_STEM=eco_antennas_$$round \
+	    TOP_ECO_ROUND=$$round TOP_ECO_ROUTE_INPUT=$$input || exit 1; \
+	  if [ -f $(TOP_ECO_RESULTS)/6_1_fill.odb ]; then break; fi; \
+	  input=$(TOP_ECO_RESULTS)/6_eco_round_$$((round + 1)).odb; \
+	done; \
+	test -f $(TOP_ECO_RESULTS)/6_1_fill.odb
 	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc
 	$(TOP_ORFS_ECO) do-6_report
 	$(TOP_ORFS_ECO) do-gds
