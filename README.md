@@ -15,14 +15,20 @@ BIST, resets and clock gating.
 
 **Status.** The lane partition gives SIGNOFF PASS under the release bars
 (`signoff run signoff/kcal_lane.toml --release`, development run of commit
-d761486, whose lane inputs equal those of the release commit). The top has
-been rebuilt on a new supply grid with fixed lane pins, and its sign-off
-under the release bars is the open step: a clean-checkout `make signoff
-SIGNOFF_FLAGS="--release --record"` of commit 84fd851 is running, and the
-figures of the top column below come from earlier development runs named in
-each row until it ends. The previous sign-off (both levels SIGNOFF PASS at
-ef729dd) no longer describes this layout. RTL freeze is at f39df42, and the
-one RTL change since (c1cf121) gives its failing test as the reason.
+d761486, whose lane inputs equal those of HEAD). The top is not signed off
+on its final layout. It was rebuilt with fixed lane pins and a new supply
+grid, and its last full sign-off run (development run of 71ab990) passed
+DRC, LVS, routing, IR (0.85% and 0.74%) and timing but failed `electrical`
+on 5 slew and 29 capacitance pins. The ECO then gained a stage that repairs
+slew and capacitance on the routed wires, and a development run of it left
+two pins over 300 fF (`signoff/pending`). The clean-checkout `make signoff
+SIGNOFF_FLAGS="--release --record"` of 84fd851 was stopped in the top's ECO,
+where routing the antenna diodes in the session that placed them hung a
+second time. In d96102a every antenna round routes in a session of its own
+and the electrical stage makes a second pass on its new nets; that ECO was
+running when this was written and has not been through sign-off. Release
+1.0 is therefore not named. RTL freeze is at f39df42, and the one RTL change
+since (c1cf121) gives its failing test as the reason.
 
 ## Targets and results
 
@@ -77,19 +83,22 @@ Closed in this round (commits after ef729dd):
 
 Open:
 
-- The top's sign-off on commit 84fd851 (the release run) has not ended. Its
-  ECO was changed twice during this round: the antenna round's diodes are
-  routed in a session of their own after a router worker ran for over 30
-  minutes, and slew and capacitance are repaired on the routed wires after
-  sign-off's electrical check failed on output and scan nets. A development
-  run of that repair stage (on an ECO variant that was later reverted) left
-  two capacitance pins over 300 fF, at 303.6 and 328.2 fF, with setup
-  +0.137 ns and hold +0.066 ns, so the top may still miss `electrical` by a
-  few pins.
+- The top's sign-off on its final layout. The ECO changed three times in
+  this round: the antenna diodes are routed in new sessions after a router
+  worker ran alone for over 20 minutes twice, and slew and capacitance are
+  repaired on the routed wires after sign-off's electrical check failed on
+  output and scan nets. A development run of that repair (one pass, on an ECO
+  variant that was later reverted) left two capacitance pins over 300 fF, at
+  303.6 and 328.2 fF, with setup +0.137 ns and hold +0.066 ns
+  (`signoff/pending`). The ECO of d96102a has not been through a full route.
 - The release run's clone built the lane and the top's stages before the ECO
-  at commit 71ab990 and moved to 84fd851 before the ECO; the lane's inputs
-  and those of the top's earlier stages are equal in both commits, so make
-  did not rebuild them.
+  at commit 71ab990 and followed the ECO changes after them; the lane's
+  inputs and those of the top's earlier stages are equal in all of these
+  commits, so make did not rebuild them.
+- Flat timing, the flat clock tree, the netlist checks, TM2.bR on the GDS,
+  the workload power table, the worst paths and the hand-off views have not
+  been run on the final layout. Their figures in the run records and the
+  integration notes are from ef729dd or are marked `(release run)`.
 - The lane's own drop and the top's drop are added at their worst points,
   and the chip grid between the pads and the taps is not simulated.
 - The integration notes carry `(release run)` where a figure of the release
