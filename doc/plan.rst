@@ -126,9 +126,12 @@ Logic cells are the cells of the synthesized netlist without buffers and
 tie cells, which sign-off's size check counts against its limit.
 Synthesized cells include them. Placed cells are the final layout's
 instances without fill and macros, after scan, timing repair, the clock
-tree, antenna diodes and the ECO. The whole block then holds about 77,000
-placed cells (the top's 10,800 and four lanes of 16,600), against the
-requirement's estimate of about 75,000. The requirement's estimate of
+tree, antenna diodes and the ECO. The lane's counts are those of its
+sign-off run of d761486, the top's placed count that of its signed-off
+layout of ef729dd, to which the ECO of the new grid adds several hundred
+buffers. The whole block then holds about 77,000 placed cells (the top's
+10,800 and four lanes of 16,600), against the requirement's estimate of
+about 75,000. The requirement's estimate of
 11,000 cells for the top's own logic assumed more than the units of the
 plan need.
 
