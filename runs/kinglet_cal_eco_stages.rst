@@ -1,0 +1,74 @@
+Top ECO on the new grid
+=======================
+
+The top was rebuilt on the lane with fixed pins and on the new supply grid
+(commits f9e3bbd to 26ed10a). Its base flow routed clean. Its timing ECO
+then ran into two problems that the layout of ef729dd had not shown.
+
+Router hang in the antenna round
+--------------------------------
+
+After the ECO's route (0 violations) ``check_antennas`` found 15 nets and
+``repair_antennas`` placed 24 diodes, most of them in the spine between
+x = 2184 and 2242 um. The route that followed, in the same session, came to
+26 violations in its third iteration, and then one worker ran alone on one
+thread for over 30 minutes::
+
+    [INFO DRT-0195] Start 3rd optimization iteration.
+        Completing 50% with 26 violations.
+        elapsed time = 00:03:30, memory = 2185.43 (MB).
+
+The same happened with ``-or_seed 7``. From the database written right
+after ``repair_antennas``, a new session routed to 0 violations in eight
+minutes (1194, 531, 506, 2, 0), with four and with eight threads alike. The
+diodes were therefore routed in a session of their own (71ab990). The
+release run of 84fd851 then hung the same way in its second antenna round,
+which still ran in the session that had placed the diodes (66 violations,
+over 20 minutes on one thread). Since d96102a each antenna round is a
+session of its own, and make loops over up to four of them.
+
+Electrical misses
+-----------------
+
+The full sign-off run on the ECO'd layout of 71ab990 passed DRC, LVS,
+routing, antennas, IR and timing, and failed ``electrical`` alone::
+
+    fail slew/func/slow_1p08V_125C: 5 pins over; worst ANTENNA_168/A 5.746 ns (at most 2.507)
+    fail capacitance/func/slow_1p08V_125C: 29 pins over; worst fanout6447/X 862.5 fF (at most 300), output1746/X 351.2 fF (at most 300)
+
+``fanout6447`` is a single-drive buffer that the ECO's repair placed on a
+scan-data net with 0.74 pF of detoured wire, and ``output1746`` an output
+buffer 1.3 mm from its port on the east edge. The ECO repairs slew and
+capacitance on parasitics that are estimated for the nets it changes, and
+its last repair kept cell footprints. Letting that repair resize (8f70095)
+left the same nets over the limit and cost setup (-0.154 ns), so it was
+reverted. A stage of its own now repairs the routed wires (eco_electrical.tcl,
+1883f27 to 84fd851): it extracts them, runs ``repair_design``, and buffers
+halfway along every net that is left within 20% of a limit, output ports
+included, which ``repair_design`` does not split.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run (development, on the ECO variant of 8f70095)
+     - Setup (ns)
+     - Hold (ns)
+     - Slew pins over
+     - Capacitance pins over (slow)
+   * - ECO alone
+     - -0.154
+     - +0.066
+     - 7
+     - 22
+   * - With the electrical stage, one pass
+     - +0.137
+     - +0.066
+     - 0
+     - 2 (303.6 and 328.2 fF)
+
+The two nets that were left belong to cells that the stage itself had
+added, whose nets had only the placement's estimate. Since d96102a the stage
+makes a second pass with tighter bounds (0.2 pF, 1.8 ns) on those nets. No
+run of d96102a has reached sign-off: the top's ECO of that commit was still
+routing when the session's time ran out, and the miss stands in
+``signoff/pending``.
