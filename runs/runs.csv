@@ -30,3 +30,5 @@ lane-dev-release,kcal_lane,signoff,d761486,0.184,0,0.049,,0,270133,"state-read f
 top-dev-grid,kinglet_cal,signoff,f9e3bbd,,,,,0,,"new grid and lane views; top ECO routing hung in its antenna round (one worker over 30 minutes at 26 violations), stopped"
 top-dev-antennas,kinglet_cal,signoff,71ab990,,,,,0,,"diodes routed in a new session (0 violations); sign-off: DRC, LVS, routing, IR (VDD 0.85%, VSS 0.74%) pass, slack pass, electrical FAIL: 5 slew pins (diodes on a 0.74 pF scan net) and 29 capacitance pins (an output buffer on 1.3 mm)"
 top-dev-footprint,kinglet_cal,eco,8f70095,-0.154,,0.066,,,,"last ECO repair allowed to resize: electrical still fails on the same nets and setup -0.154 ns; replaced by a repair on the routed wires (eco_electrical.tcl)"
+top-dev-electrical,kinglet_cal,eco,84fd851,0.137,0,0.066,,,,"electrical stage (one pass) on the ECO variant of 8f70095: slack passes, 2 capacitance pins over (303.6 and 328.2 fF); parasitics, corners, electrical and slack only"
+release-84fd851,both,eco,84fd851,,,,,,,"make signoff --release --record on a clean clone (lane and top base at 71ab990, same inputs); stopped in the top ECO: second antenna round hung on one thread over 20 minutes"
