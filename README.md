@@ -17,18 +17,20 @@ BIST, resets and clock gating.
 (`signoff run signoff/kcal_lane.toml --release`, development run of commit
 d761486, whose lane inputs equal those of HEAD). The top is not signed off
 on its final layout. It was rebuilt with fixed lane pins and a new supply
-grid, and its last full sign-off run (development run of 71ab990) passed
-DRC, LVS, routing, IR (0.85% and 0.74%) and timing but failed `electrical`
-on 5 slew and 29 capacitance pins. The ECO then gained a stage that repairs
-slew and capacitance on the routed wires, and a development run of it left
-two pins over 300 fF (`signoff/pending`). The clean-checkout `make signoff
-SIGNOFF_FLAGS="--release --record"` of 84fd851 was stopped in the top's ECO,
-where routing the antenna diodes in the session that placed them hung a
-second time. In d96102a every antenna round routes in a session of its own
-and the electrical stage makes a second pass on its new nets; that ECO was
-running when this was written and has not been through sign-off. Release
-1.0 is therefore not named. RTL freeze is at f39df42, and the one RTL change
-since (c1cf121) gives its failing test as the reason.
+grid, and its full sign-off run on that layout (development run of 71ab990)
+passed DRC, LVS, routing, IR (0.85% and 0.74%) and timing but failed
+`electrical` on 5 slew and 29 capacitance pins. The ECO then gained a stage
+that repairs slew and capacitance on the routed wires, and its antenna
+rounds each route in a session of their own after the router hung twice.
+The ECO of d96102a ran to its end in the release clone (46 minutes), and a
+sign-off run of parasitics, corners, electrical, slack and antenna on it
+failed three checks, which stand in `signoff/pending`: two capacitance pins
+at 324 fF, setup -0.560 ns on two endpoints (`u_upload.lane[0]` to
+`u_control.core_rdata[14]`, hold +0.025 ns) and one net over the antenna
+ratio. The clean-checkout `make signoff SIGNOFF_FLAGS="--release --record"`
+of 84fd851 was stopped in the top's ECO. Release 1.0 is therefore not
+named. RTL freeze is at f39df42, and the one RTL change since (c1cf121)
+gives its failing test as the reason.
 
 ## Targets and results
 
@@ -37,11 +39,11 @@ SIGNOFF PASS, 30 checks passed). The top column names its run in each row.
 
 | Target | Required | Lane | Top |
 |---|---|---|---|
-| Setup slack, slow corner, every mode | >= 0 | +0.184 ns | release run |
-| Hold slack, fast corner, every mode | >= 0 | +0.049 ns | release run |
+| Setup slack, slow corner, every mode | >= 0 | +0.184 ns | -0.560 ns, 2 endpoints (d96102a); passed at 71ab990 |
+| Hold slack, fast corner, every mode | >= 0 | +0.049 ns | +0.025 ns (d96102a) |
 | Static IR drop at full load | 0.3% lane, 1.3% top (1.17% aimed) | 0.070% | 0.85% VDD, 0.74% VSS (sign-off `ir`, development run of 71ab990) |
 | DRC (kit deck, no waiver), LVS | clean | clean | clean (development run of 71ab990) |
-| Electrical (slew, capacitance, fanout) | Liberty's and the SDC's limits | met | failed at 71ab990 (5 slew, 29 capacitance pins); the ECO's electrical stage of 84fd851 is in the release run |
+| Electrical (slew, capacitance, fanout) | Liberty's and the SDC's limits | met | 2 capacitance pins at 324 fF (d96102a); 5 slew and 29 capacitance pins at 71ab990 |
 | Outline (goal) | 1,167,000 and 6,090,000 um2 | 1,166,797 um2 | 6,089,647 um2 |
 | Clock slew at typical | <= 150 ps | 87.0 ps | release run |
 | Port-register skew | 500 ps with macros | 343 ps | release run |
@@ -89,8 +91,9 @@ Open:
   repaired on the routed wires after sign-off's electrical check failed on
   output and scan nets. A development run of that repair (one pass, on an ECO
   variant that was later reverted) left two capacitance pins over 300 fF, at
-  303.6 and 328.2 fF, with setup +0.137 ns and hold +0.066 ns
-  (`signoff/pending`). The ECO of d96102a has not been through a full route.
+  303.6 and 328.2 fF, with setup +0.137 ns and hold +0.066 ns. The ECO of
+  d96102a, with a second repair pass, left 2 pins at 324 fF, setup
+  -0.560 ns and one antenna net (`signoff/pending`).
 - The release run's clone built the lane and the top's stages before the ECO
   at commit 71ab990 and followed the ECO changes after them; the lane's
   inputs and those of the top's earlier stages are equal in all of these
