@@ -45,13 +45,13 @@ SIGNOFF PASS, 30 checks passed). The top column names its run in each row.
 | DRC (kit deck, no waiver), LVS | clean | clean | clean (development run of 71ab990) |
 | Electrical (slew, capacitance, fanout) | Liberty's and the SDC's limits | met | 2 capacitance pins at 324 fF (d96102a); 5 slew and 29 capacitance pins at 71ab990 |
 | Outline (goal) | 1,167,000 and 6,090,000 um2 | 1,166,797 um2 | 6,089,647 um2 |
-| Clock slew at typical | <= 150 ps | 87.0 ps | release run |
-| Port-register skew | 500 ps with macros | 343 ps | release run |
+| Clock slew at typical | <= 150 ps | 87.0 ps | not run on the final layout |
+| Port-register skew | 500 ps with macros | 343 ps | not run on the final layout |
 | Burst of 2,048 samples | 512 cycles | 512 (`bench_burst_cycles`) | 512 |
 | Input to output latency | <= 14 cycles | 11 | 11 |
-| Line and branch coverage | >= 90% | 100% and 98.1% | release run |
-| Mutants caught, top bench alone (all, control) | 85%, 70% | 29 of 30, 18 of 20 | release run |
-| Gate simulation from random starts | every run passes | 24 of 24 | release run |
+| Line and branch coverage | >= 90% | 100% and 98.1% | pass (71ab990) |
+| Mutants caught, top bench alone (all, control) | 85%, 70% | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 (`--only mutants` at 43aea6a) |
+| Gate simulation from random starts | every run passes | 24 of 24 | 24 of 24 (71ab990) |
 | Cells (synthesized, planned) | | 14,392 (plan 14,400) | 6,308 (plan 6,300) |
 | Full-load power (typical corner) | | 36.85 mW | 170 mW (71ab990) |
 
