@@ -68,7 +68,21 @@ included, which ``repair_design`` does not split.
 
 The two nets that were left belong to cells that the stage itself had
 added, whose nets had only the placement's estimate. Since d96102a the stage
-makes a second pass with tighter bounds (0.2 pF, 1.8 ns) on those nets. No
-run of d96102a has reached sign-off: the top's ECO of that commit was still
-routing when the session's time ran out, and the miss stands in
-``signoff/pending``.
+makes a second pass with tighter bounds (0.2 pF, 1.8 ns) on those nets. Its
+ECO ran to the end in the release clone in 46 minutes: the first pass
+buffered 237 nets halfway, the second 242, and four antenna rounds in
+sessions of their own routed to 0 violations each without a hang (43, 2 and
+1 antenna nets after rounds 0 to 2). A sign-off run of the checks that had
+failed before then gave::
+
+    FAIL  electrical   25 of 28 items passed
+        fail capacitance/func/slow_1p08V_125C: 2 pins over; worst load_slew6659/X 324.4 fF (at most 300), output1796/X 323.2 fF (at most 300)
+    FAIL  slack        61 of 63 items passed
+        fail setup/func/slow_1p08V_125C: -0.56015 ns (at least 0), u_upload.lane[0]$_DFF_P_/Q to u_control.core_rdata[14]$_SDFF_PP0_/D; 2 of 3391 endpoints miss
+    fail nets: 1 nets break an antenna rule: net5112 on Metal3 at u_pass.pt_out_data[83]$_DFF_P_/D (ratio 306.76, at most 200.00)
+
+The second pass cost setup on a register-port read path and left two of its
+own nets over the limit, and the last antenna round, which places no more
+diodes, left one net. These three misses stand in ``signoff/pending``. The
+rest of sign-off, the own checks and the hand-off were not run on this
+layout.

@@ -32,3 +32,4 @@ top-dev-antennas,kinglet_cal,signoff,71ab990,,,,,0,,"diodes routed in a new sess
 top-dev-footprint,kinglet_cal,eco,8f70095,-0.154,,0.066,,,,"last ECO repair allowed to resize: electrical still fails on the same nets and setup -0.154 ns; replaced by a repair on the routed wires (eco_electrical.tcl)"
 top-dev-electrical,kinglet_cal,eco,84fd851,0.137,0,0.066,,,,"electrical stage (one pass) on the ECO variant of 8f70095: slack passes, 2 capacitance pins over (303.6 and 328.2 fF); parasitics, corners, electrical and slack only"
 release-84fd851,both,eco,84fd851,,,,,,,"make signoff --release --record on a clean clone (lane and top base at 71ab990, same inputs); stopped in the top ECO: second antenna round hung on one thread over 20 minutes"
+top-eco-d96102a,kinglet_cal,eco,d96102a,-0.560,-0.691,0.025,,,,"ECO with two electrical passes and antenna rounds in new sessions, 46 minutes; sign-off of parasitics, corners, electrical, slack and antenna: 2 capacitance pins at 324 fF, setup -0.560 ns on 2 endpoints, 1 antenna net"
