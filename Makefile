@@ -112,12 +112,19 @@ clock-tree-fault:
 # three workloads and the hand-off views
 signoff:
 	$(MAKE) lane-eco lane-views
-	$(MAKE) top-eco
 	@mkdir -p $(BUILD)/signoff
-	signoff run signoff/kcal_lane.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/kcal_lane -j $(SIGNOFF_JOBS) | tee $(BUILD)/signoff/kcal_lane.log
+	$(MAKE) -j2 signoff-lane top-eco
 	signoff run signoff/kinglet_cal.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/kinglet_cal -j $(SIGNOFF_JOBS) | tee $(BUILD)/signoff/kinglet_cal.log
 	$(MAKE) -k flat-timing clock-tree clock-tree-fault netlist-checks netlist-faults top-tm2 top-tm2-gds top-tm2-gds-fault \
 	  check-floorplan-lane check-floorplan-fault worst-paths worst-paths-fault power-workloads power-table-fault \
 	  handoff-check handoff-fault top-ir-map
 	tail -n 1 $(BUILD)/signoff/kcal_lane.log | grep -q "^SIGNOFF PASS"
 	tail -n 1 $(BUILD)/signoff/kinglet_cal.log | grep -q "^SIGNOFF PASS"
+
+# The lane's sign-off runs beside the top's ECO, which needs only the lane's
+# views, with fewer jobs so that both fit the machine's cores
+SIGNOFF_LANE_JOBS ?= 6
+.PHONY: signoff-lane
+signoff-lane:
+	@mkdir -p $(BUILD)/signoff
+	signoff run signoff/kcal_lane.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/kcal_lane -j $(SIGNOFF_LANE_JOBS) > $(BUILD)/signoff/kcal_lane.log 2>&1 || true

@@ -14,24 +14,9 @@ remove_fillers
 source $::env(TOP_FLOW)/grt_pre.tcl
 global_route -start_incremental
 
-# Note each instance's place and master, and each net's pins
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  }
-  return [lsort $pins]
-}
-set places [dict create]
-foreach inst [$block getInsts] {
-  dict set places [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
-}
-set connections [dict create]
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND}} {
-    dict set connections [$net getName] [net_pins $net]
-  }
-}
+# Note the layout before any edit
+source $::env(TOP_FLOW)/eco_edit.tcl
+eco_note_layout
 
 # Split each clock buffer that drives more than the kit's fanout of 8. The
 # tree builder leaves the root buffer of the pass-through stage clocks with
@@ -158,13 +143,8 @@ set ::env(SKIP_BUFFER_REMOVAL) 1
 # Keep hold buffers off the net behind m_axis_tready's input buffer. A delay
 # cell there (0.65 ns) slowed all 250 ready paths to mend the few short ones,
 # which get their own delay cells instead.
-set ready_port [[$block findBTerm m_axis_tready] getNet]
-set ready_input [lindex [lmap iterm [$ready_port getITerms] {
-  expr {[[$iterm getInst] findITerm X] ne "NULL" ? [$iterm getInst] : [continue]}
-}] 0]
-set ready_nets [list [$ready_port getName] [[[$ready_input findITerm X] getNet] getName]]
+set ready_nets [eco_ready_nets]
 set_dont_touch [get_nets $ready_nets]
-puts "Top ECO: $ready_nets around [$ready_input getName] held from hold repair"
 
 foreach mode {func mbist shift} {
   read_sdc constraints/kinglet_cal_$mode.sdc
@@ -229,59 +209,17 @@ foreach net [get_nets *] {
 puts "Top ECO: $slow_nets nets with loads over 1.8 ns buffered"
 unset_dont_touch [get_nets $ready_nets]
 
-# Legalize only new and resized cells; every other cell stays where it is
-set held {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $places $name] && [lindex [dict get $places $name] 3] eq [[$inst getMaster] getName] \
-    && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend held $inst
-  }
-}
-detailed_placement
-foreach inst $held {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+# Legalize only new and resized cells, and drop the wires of every net
+# whose pins changed or moved
+eco_legalize
+puts "Top ECO: [eco_drop_touched] nets to route again"
 
-# Drop the wires of every net whose pins changed or moved
-set touched [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $places $name] && [lrange [dict get $places $name] 0 2] eq [list {*}[$inst getLocation] [$inst getOrient]]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$net getSigType] ni {POWER GROUND} && (![dict exists $connections $name] || [dict get $connections $name] ne [net_pins $net])} {
-    dict set touched $name $net
-  }
-}
-foreach net [dict values $touched] {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-puts "Top ECO: [dict size $touched] nets to route again"
-
-# Route the touched nets and place diodes where antennas break the rules.
-# The diodes are routed in a session of their own (eco_antennas.tcl): routed
-# in this one, one router worker of the antenna round ran alone for over 30
+# Route the touched nets. Antennas are repaired after the electrical stage,
+# in sessions of their own (eco_antennas.tcl): routed in the session that
+# placed them, one router worker of the antenna round ran alone for over 30
 # minutes at 26 violations on the layout with fixed lane pins, where a new
 # session from the written database reached none in eight minutes.
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
 write_db $::env(RESULTS_DIR)/6_eco_routed.odb
-if {[check_antennas]} {
-  repair_antennas
-}
-write_db $::env(RESULTS_DIR)/6_eco_diodes.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/6_eco_diodes.sdc
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_eco_routed.sdc

@@ -8,7 +8,8 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(TOP_FLOW)/grt_pre.tcl
 puts "Top ECO: antenna round $round from $::env(TOP_ECO_ROUTE_INPUT)"
 
-# Route every net from its guides
+# Route the nets without wires from their guides: the nets that the
+# electrical stage touched, or the diodes of the last round
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_antenna_route_drc_$round.rpt -verbose 1 -or_seed 7
 
 # Place diodes and leave their route to a new session while antennas remain.
@@ -29,4 +30,4 @@ check_placement
 
 # Write the database as the fill stage of this variant
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
-file copy -force $::env(RESULTS_DIR)/6_eco_diodes.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+file copy -force $::env(RESULTS_DIR)/6_eco_routed.sdc $::env(RESULTS_DIR)/6_1_fill.sdc

@@ -2,18 +2,17 @@
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/6_eco_diodes.odb
+read_db $::env(RESULTS_DIR)/6_eco_routed.odb
 set block [ord::get_db_block]
 source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(TOP_FLOW)/grt_pre.tcl
+source $::env(TOP_FLOW)/eco_edit.tcl
 
-# Extract the routed wires and scale them to the corners' spread, as the
-# timing ECO does with the final extraction. The timing ECO estimates the
-# nets that it changes, which left a buffer on a scan net with 0.74 pF of
-# detoured wire and an output buffer on 1.3 mm to its port.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/eco_routed.spef
+# Read the routed wires' extraction (eco_extract.tcl, a session of its own)
+# scaled to the corners' spread, as the timing ECO does with the final
+# extraction. The timing ECO estimates the nets that it changes, which left
+# a buffer on a scan net with 0.74 pF of detoured wire and an output buffer
+# on 1.3 mm to its port.
 set handle [open $::env(RESULTS_DIR)/eco_routed.spef]
 set nominal [read $handle]
 close $handle
@@ -24,127 +23,111 @@ foreach {corner spread} {slow 1.12 fast 0.88} {
   read_spef -corner $corner $::env(RESULTS_DIR)/eco_routed_$corner.spef
 }
 unset nominal
+
+# The SDC counts the port budgets from a register's clock pin once the tree
+# is built; without this flag the first report timed the ports from the
+# ideal clock and read -2.4 ns
+set ::clock_tree_built 1
 read_sdc constraints/kinglet_cal_func.sdc
 set_propagated_clock [all_clocks]
+eco_note_layout
 
-# Repair slew and capacitance on the parasitics at hand, buffer halfway
-# along what is left near its limit, legalize the new and resized cells and
-# give the changed nets their guides
-set ::electrical_buffers 0
-proc electrical_pass {label capacitance transition only_new} {
-  set block [ord::get_db_block]
-  set masters [dict create]
-  foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
-  }
-  global_route -start_incremental
-  repair_design -slew_margin 10 -cap_margin 20
-
-  # Buffer halfway along every net that repair_design leaves over the bounds
-  # given, 20% or more inside the limits. It does not split a driver's wire to an output port, and left
-  # 374 fF on output buffers that drive 1.3 mm to the east edge and 3.97 ns at
-  # the diodes of a lane input net.
-  set_max_capacitance $capacitance [current_design]
-  set_max_transition $transition [current_design]
-  set violators $::env(REPORTS_DIR)/eco_electrical_violators.rpt
-  report_check_types -max_slew -max_capacitance -violators -no_line_splits > $violators
-  set nets [dict create]
-  set handle [open $violators]
-  while {[gets $handle line] >= 0} {
-    if {[regexp {^(\S+)\s.*\(VIOLATED\)} $line -> name] && [llength [set pin [get_pins -quiet $name]]] == 1} {
-      set net [get_nets -quiet -of_objects $pin]
-      if {[llength $net] == 1} {
-        dict set nets [get_full_name $net] $net
-      }
-    }
-  }
-  close $handle
-  set halfway 0
-  dict for {name net} $nets {
-    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
-    if {[llength $driver] != 1} {
-      continue
-    }
-    if {$only_new} {
-      set fresh 0
-      foreach pin [get_pins -quiet -of_objects $net] {
-        if {![dict exists $::original_cells [get_full_name [get_cells -of_objects $pin]]]} {
-          set fresh 1
-        }
-      }
-      if {!$fresh} {
-        continue
-      }
-    }
-    lassign [[sta::sta_to_db_pin $driver] getAvgXY] - driver_x driver_y
-    set sum_x 0
-    set sum_y 0
-    set count 0
-    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
-    foreach pin $loads {
-      lassign [[sta::sta_to_db_pin $pin] getAvgXY] - x y
-      set sum_x [expr {$sum_x + $x}]
-      set sum_y [expr {$sum_y + $y}]
-      incr count
-    }
-    set ports [get_ports -quiet -of_objects $net]
-    foreach port $ports {
-      set box [[sta::sta_to_db_port $port] getBBox]
-      set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2}]
-      set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2}]
-      incr count
-    }
-    if {$count == 0} {
-      continue
-    }
-    set middle [list [expr {($driver_x + $sum_x / $count) / 2000.0}] [expr {($driver_y + $sum_y / $count) / 2000.0}]]
-    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [concat $loads $ports] -location $middle \
-      -buffer_name electrical_buffer_[incr ::electrical_buffers]
-    incr halfway
-    puts "Top ECO: buffer halfway on $name"
-  }
-  puts "Top ECO: $label, $halfway nets buffered halfway"
-
-  # Legalize only new and resized cells
-  set held {}
-  set changed 0
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
-      if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend held $inst
-      }
-    } else {
-      incr changed
-    }
-  }
-  detailed_placement
-  foreach inst $held {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
-  global_connect
-  puts "Top ECO: $label, $changed new or resized cells for slew and capacitance"
-  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_electrical_congestion.rpt
-}
-
-# Repair on the extracted wires, then once more with tighter bounds on the
-# nets of the new cells, which have only the placement's estimate. A single
-# pass left two new nets at 304 and 328 fF once routed.
-set ::original_cells [dict create]
-foreach inst [[ord::get_db_block] getInsts] {
-  dict set ::original_cells [string map {\\ {}} [$inst getName]] 1
-}
-electrical_pass "extracted wires" 0.24 2.0 0
-electrical_pass "new nets" 0.2 1.8 1
-
-# Leave the detailed route to the next session. Extraction leaves off-grid
-# pieces in the wires, which the router refuses, so every signal wire goes
-# and the next session routes all nets again from their guides.
+# Take the non-default rules off the clock nets, whose wires are routed and
+# stay. With them, the incremental global route of the changed nets gave up
+# one clock net's rule at a time under the spine's congestion and restarted
+# its overflow loop after each (GRT-0273): nine nets in 18 minutes before it
+# was stopped. Nets that this stage changes route with the default rule.
+set cleared 0
 foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr cleared
   }
 }
+puts "Top ECO: non-default rule taken off $cleared nets"
+global_route -start_incremental
+set ready_nets [eco_ready_nets]
+set_dont_touch [get_nets $ready_nets]
+puts "Top ECO: electrical stage before repair"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+# Repair slew and capacitance on the extracted wires
+repair_design -slew_margin 10 -cap_margin 20
+
+# Buffer halfway along every net that repair_design leaves over 0.24 pF or
+# 2.0 ns, 20% inside the limits. It does not split a driver's wire to an
+# output port, and left 374 fF on output buffers that drive 1.3 mm to the
+# east edge and 3.97 ns at the diodes of a lane input net.
+set_max_capacitance 0.24 [current_design]
+set_max_transition 2.0 [current_design]
+set violators $::env(REPORTS_DIR)/eco_electrical_violators.rpt
+report_check_types -max_slew -max_capacitance -violators -no_line_splits > $violators
+set nets [dict create]
+set handle [open $violators]
+while {[gets $handle line] >= 0} {
+  if {[regexp {^(\S+)\s.*\(VIOLATED\)} $line -> name] && [llength [set pin [get_pins -quiet $name]]] == 1} {
+    set net [get_nets -quiet -of_objects $pin]
+    if {[llength $net] == 1} {
+      dict set nets [get_full_name $net] $net
+    }
+  }
+}
+close $handle
+set halfway 0
+dict for {name net} $nets {
+  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {[llength $driver] != 1} {
+    continue
+  }
+  lassign [[sta::sta_to_db_pin $driver] getAvgXY] - driver_x driver_y
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+  foreach pin $loads {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] - x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    incr count
+  }
+  set ports [get_ports -quiet -of_objects $net]
+  foreach port $ports {
+    set box [[sta::sta_to_db_port $port] getBBox]
+    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2}]
+    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2}]
+    incr count
+  }
+  if {$count == 0} {
+    continue
+  }
+  set middle [list [expr {($driver_x + $sum_x / $count) / 2000.0}] [expr {($driver_y + $sum_y / $count) / 2000.0}]]
+  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [concat $loads $ports] -location $middle \
+    -buffer_name electrical_buffer_[incr halfway]
+  puts "Top ECO: buffer halfway on $name"
+}
+puts "Top ECO: $halfway nets buffered halfway"
+
+# Repair the setup and hold that the new buffers took, inside the kit's
+# limits again. A second electrical pass without it cost 0.7 ns of setup on
+# a lane's upload select.
+read_sdc constraints/kinglet_cal_func.sdc
+set_propagated_clock [all_clocks]
+set ::env(SETUP_SLACK_MARGIN) 0.2
+set ::env(HOLD_SLACK_MARGIN) 0.03
+set ::env(SKIP_BUFFER_REMOVAL) 1
+repair_timing_helper -setup
+repair_timing_helper -hold
+unset_dont_touch [get_nets $ready_nets]
+puts "Top ECO: electrical stage after repair"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_check_types -max_slew -max_capacitance -violators -no_line_splits
+
+# Legalize the new and resized cells, drop the wires of the nets they touch
+# and give those nets guides. Every other net keeps its routed wire, so the
+# extraction stays true for it.
+puts "Top ECO: electrical stage, [eco_legalize] new or resized cells"
+puts "Top ECO: electrical stage, [eco_drop_touched] nets to route again"
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_electrical_congestion.rpt
 write_db $::env(RESULTS_DIR)/6_eco_electrical.odb

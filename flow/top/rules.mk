@@ -31,7 +31,7 @@ TOP_CTS_INPUTS = flow/top/cts_post.tcl flow/top/lane_skew.tcl flow/top/stream_sk
 TOP_GRT_INPUTS = flow/top/grt_pre.tcl flow/top/supplies.tcl
 TOP_ROUTE_INPUTS = flow/top/supplies.tcl
 TOP_FINISH_INPUTS = flow/top/fill_post.tcl
-TOP_ECO_INPUTS = flow/top/eco.tcl flow/top/eco_electrical.tcl flow/top/eco_antennas.tcl flow/top/lane_skew.tcl flow/top/stream_skew.tcl
+TOP_ECO_INPUTS = flow/top/eco.tcl flow/top/eco_edit.tcl flow/top/eco_extract.tcl flow/top/eco_electrical.tcl flow/top/eco_antennas.tcl flow/top/lane_skew.tcl flow/top/stream_skew.tcl
 
 # Rewrite a digest only when the content of its inputs changed, so that a
 # stage reruns on new content and never on a new date alone
@@ -79,6 +79,7 @@ TOP_ORFS_ECO = $(subst FLOW_VARIANT=base,FLOW_VARIANT=eco,$(TOP_ORFS))
 $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/finish.done $(TOP_STAMPS)/eco.digest
 	@mkdir -p $(TOP_ECO_RESULTS)
 	$(TOP_ORFS_ECO) run RUN_SCRIPT=flow/top/eco.tcl RUN_LOG_NAME_STEM=eco TOP_ECO_START=$(TOP_RESULTS)/6_final.odb
+	$(TOP_ORFS_ECO) run RUN_SCRIPT=flow/top/eco_extract.tcl RUN_LOG_NAME_STEM=eco_extract
 	$(TOP_ORFS_ECO) run RUN_SCRIPT=flow/top/eco_electrical.tcl RUN_LOG_NAME_STEM=eco_electrical
 	rm -f $(TOP_ECO_RESULTS)/6_1_fill.odb $(TOP_ECO_RESULTS)/6_eco_round_*.odb
 	input=$(TOP_ECO_RESULTS)/6_eco_electrical.odb; \
