@@ -6,11 +6,11 @@ set round $::env(TOP_ECO_ROUND)
 read_db $::env(TOP_ECO_ROUTE_INPUT)
 source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(TOP_FLOW)/grt_pre.tcl
-puts "Top ECO: antenna round $round from $::env(TOP_ECO_ROUTE_INPUT)"
+puts "Top ECO: antenna round $round from $::env(TOP_ECO_ROUTE_INPUT), router seed $::env(TOP_ECO_SEED)"
 
 # Route the nets without wires from their guides: the nets that the
 # electrical stage touched, or the diodes of the last round
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_antenna_route_drc_$round.rpt -verbose 1 -or_seed 7
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_antenna_route_drc_$round.rpt -verbose 1 -or_seed $::env(TOP_ECO_SEED)
 
 # Place diodes and leave their route to a new session while antennas remain.
 # Routed in the session that placed them, one router worker twice ran alone

@@ -55,12 +55,13 @@ report_worst_slack -min -digits 3
 # Repair slew and capacitance on the extracted wires
 repair_design -slew_margin 10 -cap_margin 20
 
-# Buffer halfway along every net that repair_design leaves over 0.24 pF or
-# 2.0 ns, 20% inside the limits. It does not split a driver's wire to an
-# output port, and left 374 fF on output buffers that drive 1.3 mm to the
-# east edge and 3.97 ns at the diodes of a lane input net.
-set_max_capacitance 0.24 [current_design]
-set_max_transition 2.0 [current_design]
+# Buffer halfway along every net that repair_design leaves over 0.26 pF or
+# 2.1 ns, 13% and 16% inside the limits. It does not split a driver's wire
+# to an output port, and left 374 fF on output buffers that drive 1.3 mm to
+# the east edge and 3.97 ns at the diodes of a lane input net. Bounds of
+# 0.24 pF and 2.0 ns buffered 252 nets, whose 112 diodes stalled the router.
+set_max_capacitance 0.26 [current_design]
+set_max_transition 2.1 [current_design]
 set violators $::env(REPORTS_DIR)/eco_electrical_violators.rpt
 report_check_types -max_slew -max_capacitance -violators -no_line_splits > $violators
 set nets [dict create]
