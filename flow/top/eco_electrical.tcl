@@ -2,8 +2,10 @@
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/6_eco_routed.odb
+set pass $::env(TOP_ECO_PASS)
+read_db $::env(TOP_ECO_INPUT)
 set block [ord::get_db_block]
+puts "Top ECO: electrical pass $pass from $::env(TOP_ECO_INPUT)"
 source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(TOP_FLOW)/grt_pre.tcl
 source $::env(TOP_FLOW)/eco_edit.tcl
@@ -13,14 +15,14 @@ source $::env(TOP_FLOW)/eco_edit.tcl
 # extraction. The timing ECO estimates the nets that it changes, which left
 # a buffer on a scan net with 0.74 pF of detoured wire and an output buffer
 # on 1.3 mm to its port.
-set handle [open $::env(RESULTS_DIR)/eco_routed.spef]
+set handle [open $::env(RESULTS_DIR)/eco_pass_$pass.spef]
 set nominal [read $handle]
 close $handle
 foreach {corner spread} {slow 1.12 fast 0.88} {
-  set handle [open $::env(RESULTS_DIR)/eco_routed_$corner.spef w]
+  set handle [open $::env(RESULTS_DIR)/eco_pass_${pass}_$corner.spef w]
   puts -nonewline $handle [regsub {\*C_UNIT 1 PF} $nominal "*C_UNIT $spread PF"]
   close $handle
-  read_spef -corner $corner $::env(RESULTS_DIR)/eco_routed_$corner.spef
+  read_spef -corner $corner $::env(RESULTS_DIR)/eco_pass_${pass}_$corner.spef
 }
 unset nominal
 
@@ -30,6 +32,10 @@ unset nominal
 set ::clock_tree_built 1
 read_sdc constraints/kinglet_cal_func.sdc
 set_propagated_clock [all_clocks]
+# Take the fill out of a routed and filled pass
+if {$pass > 0} {
+  remove_fillers
+}
 eco_note_layout
 
 # Take the non-default rules off the clock nets, whose wires are routed and
@@ -52,17 +58,27 @@ puts "Top ECO: electrical stage before repair"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
-# Repair slew and capacitance on the extracted wires
-repair_design -slew_margin 10 -cap_margin 20
+# Bounds of each pass. The first works on the timing ECO's wires. The second
+# works on the routed result of the first, whose router moved some untouched
+# nets onto longer tracks (an output port's wire from 199 to 261 fF), so it
+# mends only what stands within 5% of a limit.
+set bounds [dict create \
+  0 {slew_margin 10 cap_margin 20 capacitance 0.26 transition 2.1 setup 0.2} \
+  1 {slew_margin 5 cap_margin 5 capacitance 0.285 transition 2.35 setup 0.1}]
+set bound [dict get $bounds $pass]
 
-# Buffer halfway along every net that repair_design leaves over 0.26 pF or
-# 2.1 ns, 13% and 16% inside the limits. It does not split a driver's wire
-# to an output port, and left 374 fF on output buffers that drive 1.3 mm to
-# the east edge and 3.97 ns at the diodes of a lane input net. Bounds of
-# 0.24 pF and 2.0 ns buffered 252 nets, whose 112 diodes stalled the router.
-set_max_capacitance 0.26 [current_design]
-set_max_transition 2.1 [current_design]
-set violators $::env(REPORTS_DIR)/eco_electrical_violators.rpt
+# Repair slew and capacitance on the extracted wires
+repair_design -slew_margin [dict get $bound slew_margin] -cap_margin [dict get $bound cap_margin]
+
+# Buffer halfway along every net that repair_design leaves over the pass's
+# bounds, in the first pass 0.26 pF or 2.1 ns (13% and 16% inside the
+# limits). It does not split a driver's wire to an output port, and left 374
+# fF on output buffers that drive 1.3 mm to the east edge and 3.97 ns at the
+# diodes of a lane input net. Bounds of 0.24 pF and 2.0 ns buffered 252 nets,
+# whose 112 diodes stalled the router.
+set_max_capacitance [dict get $bound capacitance] [current_design]
+set_max_transition [dict get $bound transition] [current_design]
+set violators $::env(REPORTS_DIR)/eco_electrical_violators_$pass.rpt
 report_check_types -max_slew -max_capacitance -violators -no_line_splits > $violators
 set nets [dict create]
 set handle [open $violators]
@@ -114,7 +130,7 @@ puts "Top ECO: $halfway nets buffered halfway"
 # a lane's upload select.
 read_sdc constraints/kinglet_cal_func.sdc
 set_propagated_clock [all_clocks]
-set ::env(SETUP_SLACK_MARGIN) 0.2
+set ::env(SETUP_SLACK_MARGIN) [dict get $bound setup]
 set ::env(HOLD_SLACK_MARGIN) 0.03
 set ::env(SKIP_BUFFER_REMOVAL) 1
 repair_timing_helper -setup
@@ -128,7 +144,11 @@ report_check_types -max_slew -max_capacitance -violators -no_line_splits
 # Legalize the new and resized cells, drop the wires of the nets they touch
 # and give those nets guides. Every other net keeps its routed wire, so the
 # extraction stays true for it.
-puts "Top ECO: electrical stage, [eco_legalize] new or resized cells"
-puts "Top ECO: electrical stage, [eco_drop_touched] nets to route again"
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_electrical_congestion.rpt
-write_db $::env(RESULTS_DIR)/6_eco_electrical.odb
+puts "Top ECO: electrical pass $pass, [eco_legalize] new or resized cells"
+set touched [eco_drop_touched]
+puts "Top ECO: electrical pass $pass, $touched nets to route again"
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_electrical_congestion_$pass.rpt
+write_db $::env(RESULTS_DIR)/6_eco_electrical_$pass.odb
+set handle [open $::env(RESULTS_DIR)/6_eco_electrical_$pass.touched w]
+puts $handle $touched
+close $handle
