@@ -2,25 +2,31 @@
 #
 # Copies a netlist and rewires the scan data input (SCD) of one scan flop to
 # that flop's own functional D net, so that the chain through it is cut.
-# The scan shift check must fail on the copy. The flop is the scan flop
-# number "flop" in file order (100 unless given with -v flop=N).
+# The scan shift check must fail on the copy. The flop is the first scan flop
+# from number "flop" in file order (100 unless given with -v flop=N) whose
+# SCD and D nets differ. Where a shift register in the logic feeds one net to
+# both pins, the move would change nothing, as on the lane of d761486.
 
 BEGIN {
   if (flop == "") flop = 100
   count = 0
+  planted = 0
 }
 
 {
   statement = statement $0 "\n"
   if ($0 !~ /;[[:space:]]*$/) next
 
-  if (statement ~ /\.SCD\(/ && ++count == flop) {
+  if (statement ~ /\.SCD\(/ && ++count >= flop && !planted) {
     data = statement
     sub(/.*\.D\(/, "", data)
     sub(/\).*/, "", data)
     old = statement
     sub(/.*\.SCD\(/, "", old)
     sub(/\).*/, "", old)
+  }
+  if (statement ~ /\.SCD\(/ && count >= flop && !planted && data != old) {
+    planted = 1
     name = statement
     sub(/^[[:space:]]*[^[:space:]]+[[:space:]]+/, "", name)
     sub(/[[:space:]]*\(.*/, "", name)
@@ -35,8 +41,8 @@ BEGIN {
 
 END {
   printf "%s", statement
-  if (count < flop) {
-    printf "scan fault: only %d scan flops, no fault planted\n", count > "/dev/stderr"
+  if (!planted) {
+    printf "scan fault: no scan flop from number %d on has SCD apart from D, no fault planted\n", flop > "/dev/stderr"
     exit 1
   }
 }
