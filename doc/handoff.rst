@@ -45,9 +45,13 @@ damaged copies, which it must fail.
      - The top's files time the netlist in ``make handoff-check``. The lane's
        are not read there.
    * - Constraints
-     - ``kinglet_cal_func.sdc``, ``_shift``, ``_mbist``
+     - ``kinglet_cal_MODE_CORNER.sdc``, one for each of the modes ``func``,
+       ``shift`` and ``mbist`` and the corners ``slow``, ``typ`` and
+       ``fast``
      - each mode's constraints in one file, the common file inlined and the
-       reference registers written out
+       reference register of each clock written out. The register is the
+       one nearest the clock's mean arrival at that corner, as sign-off picks
+       it with one corner loaded.
      - Worst setup and hold slack at each corner against the project's own
        constraints, within 10 ps.
    * - Abstracts

@@ -276,7 +276,7 @@ def main():
     os.makedirs(arguments.work, exist_ok=True)
     netlist = os.path.join(handoff, "kinglet_cal.v")
     supply_netlist = os.path.join(handoff, "kinglet_cal.pg.v")
-    model_sdc = os.path.join(handoff, "work", "kinglet_cal_model.sdc")
+    model_sdcs = {corner: os.path.join(handoff, "work", f"kinglet_cal_model_{corner}.sdc") for corner in CORNERS}
 
     # Read every view first, so that a missing or unreadable one fails
     views = {}
@@ -458,20 +458,25 @@ def main():
              + f", voltage maps {', '.join(sorted(maps))}, against {', '.join(sorted(wanted))} of {supply_netlist}")
 
     # Port timing of the models against the netlist at each corner
-    load = re.search(r"^set_load\s+([\d.]+)\s+\[all_outputs\]", read(model_sdc), re.M)
-    item(load is not None, "model load", f"{load.group(1)} pF on every output" if load else f"no set_load in {model_sdc}")
-    if load is None:
+    loads = {}
+    for corner, model_sdc in model_sdcs.items():
+        load = re.search(r"^set_load\s+([\d.]+)\s+\[all_outputs\]", read(model_sdc), re.M)
+        item(load is not None, f"model load {corner}",
+             f"{load.group(1)} pF on every output" if load else f"no set_load in {model_sdc}")
+        if load is not None:
+            loads[corner] = float(load.group(1))
+    if len(loads) != len(CORNERS) or len(set(loads.values())) != 1:
         return finish()
-    load = float(load.group(1))
+    load = loads[CORNERS[0]]
     exempt = set(re.findall(r"^set_false_path -hold -from \[get_clocks (\w+)\] -to \[get_clocks (\w+)\]",
-                            read(model_sdc), re.M))
+                            read(model_sdcs[CORNERS[0]]), re.M))
     jobs = {}
     with concurrent.futures.ThreadPoolExecutor(max_workers=3) as pool:
         for corner in CORNERS:
             environment = {"VIEWS_CORNER": corner, "VIEWS_PLATFORM": arguments.platform,
                            "VIEWS_LANE_VIEWS": arguments.lane_views, "VIEWS_NETLIST": netlist,
                            "VIEWS_SPEF": os.path.join(handoff, f"kinglet_cal_{corner}.spef"),
-                           "VIEWS_SDC": model_sdc, "VIEWS_PORTS": "*"}
+                           "VIEWS_SDC": model_sdcs[corner], "VIEWS_PORTS": "*"}
             jobs[corner] = pool.submit(run, ["sta", "-no_init", "-exit", "flow/checks/views_timing.tcl"],
                                        environment, os.path.join(arguments.work, f"timing_{corner}.log"))
     for corner in CORNERS:
@@ -487,7 +492,7 @@ def main():
         for mode in MODES:
             for corner in CORNERS:
                 for label, sdc in (("project", f"constraints/kinglet_cal_{mode}.sdc"),
-                                   ("handoff", os.path.join(arguments.views, f"kinglet_cal_{mode}.sdc"))):
+                                   ("handoff", os.path.join(arguments.views, f"kinglet_cal_{mode}_{corner}.sdc"))):
                     environment = {"VIEWS_CORNER": corner, "VIEWS_PLATFORM": arguments.platform,
                                    "VIEWS_LANE_VIEWS": arguments.lane_views, "VIEWS_NETLIST": netlist,
                                    "VIEWS_SPEF": os.path.join(handoff, f"kinglet_cal_{corner}.spef"),

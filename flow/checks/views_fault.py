@@ -9,7 +9,7 @@ views, fault = sys.argv[1:3]
 
 # Copy every view the check reads
 for name in ["kinglet_cal.lef"] + [f"kinglet_cal_{corner}.lib" for corner in ("slow", "typ", "fast")] \
-        + [f"kinglet_cal_{mode}.sdc" for mode in ("func", "shift", "mbist")]:
+        + [f"kinglet_cal_{mode}_{corner}.sdc" for mode in ("func", "shift", "mbist") for corner in ("slow", "typ", "fast")]:
     shutil.copyfile(f"{views}/{name}", f"{fault}/{name}")
 
 
@@ -38,6 +38,6 @@ damage(f"{fault}/kinglet_cal_slow.lib",
        r'(pin\("smp_data\[3\]"\).*?timing_type : setup_rising;\s*rise_constraint\(scalar\) \{\s*values\(")([-\d.]+)',
        lambda m: f"{m.group(1)}{float(m.group(2)) + 0.1:.5f}", "shift the setup arc of smp_data[3] by 100 ps")
 
-# Raise the setup uncertainty of mode func by 100 ps
-damage(f"{fault}/kinglet_cal_func.sdc", r"set_clock_uncertainty -setup 0.25 ", "set_clock_uncertainty -setup 0.35 ",
-       "raise the setup uncertainty of mode func to 0.35 ns")
+# Raise the setup uncertainty of mode func at the slow corner by 100 ps
+damage(f"{fault}/kinglet_cal_func_slow.sdc", r"set_clock_uncertainty -setup 0.25 ", "set_clock_uncertainty -setup 0.35 ",
+       "raise the setup uncertainty of mode func at the slow corner to 0.35 ns")

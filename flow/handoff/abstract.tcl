@@ -90,8 +90,8 @@ foreach net {VDD VSS} {
     }
   }
 }
-set edge_north [expr {min({*}[lmap tap $north {lindex $tap 2}])}]
-set edge_south [expr {max({*}[lmap tap $south {lindex $tap 2}])}]
+set edge_north [tcl::mathfunc::min {*}[lmap tap $north {lindex $tap 2}]]
+set edge_south [tcl::mathfunc::max {*}[lmap tap $south {lindex $tap 2}]]
 proc band_pieces {taps y0 y1 width} {
   set rects {}
   set start 0.0

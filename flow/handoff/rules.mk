@@ -14,7 +14,7 @@ HANDOFF_LANE_VIEWS = $(TOP_LANE_VIEWS)
 HANDOFF_VIEWS = $(HANDOFF)/kcal_lane.gds $(HANDOFF)/kinglet_cal.gds \
   $(HANDOFF)/kcal_lane.v $(HANDOFF)/kcal_lane.pg.v $(HANDOFF)/kinglet_cal.v $(HANDOFF)/kinglet_cal.pg.v \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/kcal_lane_$(corner).spef $(HANDOFF)/kinglet_cal_$(corner).spef) \
-  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/kinglet_cal_$(mode).sdc) \
+  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/kinglet_cal_$(mode)_$(corner).sdc)) \
   $(HANDOFF)/kcal_lane.lef $(HANDOFF)/kinglet_cal.lef \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/kcal_lane_$(corner).lib $(HANDOFF)/kinglet_cal_$(corner).lib)
 
@@ -59,25 +59,33 @@ $(HANDOFF)/kinglet_cal_%.spef: $(HANDOFF_TOP_ODB) flow/handoff/parasitics.py flo
 	@mkdir -p $(HANDOFF_WORK)
 	$(HANDOFF_SPEF) kinglet_cal $* $< $(BUILD)/signoff/kinglet_cal $@ $(HANDOFF_WORK)/kinglet_cal_$*.source
 
-# Constraints of each mode in one file, and those of the timing models
+# Constraints of each mode and corner, and those of the timing models
 HANDOFF_SDC_INPUTS = $(HANDOFF)/kinglet_cal.v $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/kinglet_cal_$(corner).spef \
-  $(HANDOFF_LANE_VIEWS)/kcal_lane_$(corner).lib) constraints/kinglet_cal_common.sdc flow/handoff/write_sdc.tcl
+  $(HANDOFF_LANE_VIEWS)/kcal_lane_$(corner).lib) $(foreach mode,$(HANDOFF_MODES),constraints/kinglet_cal_$(mode).sdc) \
+  constraints/kinglet_cal_common.sdc flow/handoff/write_sdc.tcl
 HANDOFF_SDC = HANDOFF_PLATFORM=$(HANDOFF_PLATFORM) HANDOFF_LANE_VIEWS=$(HANDOFF_LANE_VIEWS) \
-  HANDOFF_NETLIST=$(HANDOFF)/kinglet_cal.v HANDOFF_SPEF_STEM=$(HANDOFF)/kinglet_cal \
-  HANDOFF_MODEL_SDC=$(HANDOFF_WORK)/kinglet_cal_model.sdc
+  HANDOFF_NETLIST=$(HANDOFF)/kinglet_cal.v HANDOFF_SPEF_STEM=$(HANDOFF)/kinglet_cal
 
-$(HANDOFF)/kinglet_cal_func.sdc $(HANDOFF_WORK)/kinglet_cal_model.sdc &: constraints/kinglet_cal_func.sdc $(HANDOFF_SDC_INPUTS)
-	$(HANDOFF_SDC) HANDOFF_MODE=func HANDOFF_OUT=$(HANDOFF)/kinglet_cal_func.sdc \
-	  sta -no_init -exit flow/handoff/write_sdc.tcl > $(HANDOFF_WORK)/sdc_func.log 2>&1 \
-	  || { tail -n 20 $(HANDOFF_WORK)/sdc_func.log; exit 1; }
-	grep "^handoff sdc" $(HANDOFF_WORK)/sdc_func.log
+# The mode func run of a corner also writes that corner's model constraints
+HANDOFF_MODEL_SDCS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/kinglet_cal_model_$(corner).sdc)
+$(HANDOFF)/kinglet_cal_func_%.sdc $(HANDOFF_WORK)/kinglet_cal_model_%.sdc &: $(HANDOFF_SDC_INPUTS)
+	$(HANDOFF_SDC) HANDOFF_MODE=func HANDOFF_CORNER=$* HANDOFF_OUT=$(HANDOFF)/kinglet_cal_func_$*.sdc \
+	  HANDOFF_MODEL_SDC=$(HANDOFF_WORK)/kinglet_cal_model_$*.sdc \
+	  sta -no_init -exit flow/handoff/write_sdc.tcl > $(HANDOFF_WORK)/sdc_func_$*.log 2>&1 \
+	  || { tail -n 20 $(HANDOFF_WORK)/sdc_func_$*.log; exit 1; }
+	grep "^handoff sdc" $(HANDOFF_WORK)/sdc_func_$*.log
 
-$(HANDOFF)/kinglet_cal_shift.sdc $(HANDOFF)/kinglet_cal_mbist.sdc: $(HANDOFF)/kinglet_cal_%.sdc: \
-    constraints/kinglet_cal_%.sdc $(HANDOFF_SDC_INPUTS)
-	$(HANDOFF_SDC) HANDOFF_MODE=$* HANDOFF_OUT=$@ \
-	  sta -no_init -exit flow/handoff/write_sdc.tcl > $(HANDOFF_WORK)/sdc_$*.log 2>&1 \
-	  || { tail -n 20 $(HANDOFF_WORK)/sdc_$*.log; exit 1; }
-	grep "^handoff sdc" $(HANDOFF_WORK)/sdc_$*.log
+$(HANDOFF)/kinglet_cal_shift_%.sdc: $(HANDOFF_SDC_INPUTS)
+	$(HANDOFF_SDC) HANDOFF_MODE=shift HANDOFF_CORNER=$* HANDOFF_OUT=$@ \
+	  sta -no_init -exit flow/handoff/write_sdc.tcl > $(HANDOFF_WORK)/sdc_shift_$*.log 2>&1 \
+	  || { tail -n 20 $(HANDOFF_WORK)/sdc_shift_$*.log; exit 1; }
+	grep "^handoff sdc" $(HANDOFF_WORK)/sdc_shift_$*.log
+
+$(HANDOFF)/kinglet_cal_mbist_%.sdc: $(HANDOFF_SDC_INPUTS)
+	$(HANDOFF_SDC) HANDOFF_MODE=mbist HANDOFF_CORNER=$* HANDOFF_OUT=$@ \
+	  sta -no_init -exit flow/handoff/write_sdc.tcl > $(HANDOFF_WORK)/sdc_mbist_$*.log 2>&1 \
+	  || { tail -n 20 $(HANDOFF_WORK)/sdc_mbist_$*.log; exit 1; }
+	grep "^handoff sdc" $(HANDOFF_WORK)/sdc_mbist_$*.log
 
 # Abstracts: the top's with its supply taps as pins, and the lane's own
 $(HANDOFF)/kinglet_cal.lef: $(HANDOFF_TOP_ODB) signoff/kinglet_cal.toml flow/handoff/abstract.tcl
@@ -97,10 +105,10 @@ $(HANDOFF)/kcal_lane_%.lib: $(HANDOFF_LANE_VIEWS)/kcal_lane_%.lib flow/handoff/s
 	@mkdir -p $(@D)
 	tclsh flow/handoff/supply_pins.tcl $< $@
 
-$(HANDOFF)/kinglet_cal_%.lib: $(HANDOFF_TOP_ODB) $(HANDOFF_WORK)/kinglet_cal_model.sdc $(HANDOFF)/kinglet_cal_%.spef \
+$(HANDOFF)/kinglet_cal_%.lib: $(HANDOFF_TOP_ODB) $(HANDOFF_WORK)/kinglet_cal_model_%.sdc $(HANDOFF)/kinglet_cal_%.spef \
     $(HANDOFF_LANE_VIEWS)/kcal_lane_%.lib flow/handoff/timing_model.tcl flow/handoff/supply_pins.tcl
 	HANDOFF_CORNER=$* HANDOFF_PLATFORM=$(HANDOFF_PLATFORM) HANDOFF_LANE_VIEWS=$(HANDOFF_LANE_VIEWS) \
-	  HANDOFF_ODB=$< HANDOFF_MODEL_SDC=$(HANDOFF_WORK)/kinglet_cal_model.sdc HANDOFF_SPEF=$(HANDOFF)/kinglet_cal_$*.spef \
+	  HANDOFF_ODB=$< HANDOFF_MODEL_SDC=$(HANDOFF_WORK)/kinglet_cal_model_$*.sdc HANDOFF_SPEF=$(HANDOFF)/kinglet_cal_$*.spef \
 	  HANDOFF_LIB=$(HANDOFF_WORK)/kinglet_cal_$*.lib openroad -exit -no_init -threads 4 flow/handoff/timing_model.tcl \
 	  > $(HANDOFF_WORK)/model_$*.log 2>&1 || { tail -n 20 $(HANDOFF_WORK)/model_$*.log; exit 1; }
 	grep "^handoff model" $(HANDOFF_WORK)/model_$*.log
@@ -119,13 +127,13 @@ $(HANDOFF)/manifest.txt: $(HANDOFF_VIEWS)
 HANDOFF_CHECK = python3 flow/checks/views_check.py --handoff $(HANDOFF) --interface doc/interface.rst \
   --odb $(HANDOFF_TOP_ODB) --lane-views $(HANDOFF_LANE_VIEWS) --platform $(HANDOFF_PLATFORM)
 
-handoff-check: handoff
+handoff-check: handoff $(HANDOFF_MODEL_SDCS)
 	$(HANDOFF_CHECK) --views $(HANDOFF) --work $(HANDOFF_WORK)/check
 
 # The same check on damaged copies: a pin dropped from the abstract, a tap
 # moved, one setup arc shifted and one uncertainty raised. Each must fail.
 HANDOFF_FAULT = $(HANDOFF)/fault
-handoff-fault: handoff
+handoff-fault: handoff $(HANDOFF_MODEL_SDCS)
 	@mkdir -p $(HANDOFF_FAULT)
 	python3 flow/checks/views_fault.py $(HANDOFF) $(HANDOFF_FAULT)
 	$(HANDOFF_CHECK) --views $(HANDOFF_FAULT) --work $(HANDOFF_FAULT)/check > $(HANDOFF_FAULT)/check.log; \

@@ -1,23 +1,19 @@
 # Hand-off constraints of one mode
 
 set mode $::env(HANDOFF_MODE)
+set corner $::env(HANDOFF_CORNER)
 set out $::env(HANDOFF_OUT)
-set corners {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
-puts "handoff sdc: mode $mode"
+set name [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
+puts "handoff sdc: mode $mode, corner $corner"
 
-# Load all three corners, so that each clock's reference register is the
-# one nearest the mean clock arrival at every corner. Sign-off, with one
-# corner a session, can pick another register at one of them.
-define_corners {*}[dict keys $corners]
-dict for {corner name} $corners {
-  read_liberty -corner $corner $::env(HANDOFF_PLATFORM)/lib/sg13g2_stdcell_$name.lib
-  read_liberty -corner $corner $::env(HANDOFF_LANE_VIEWS)/kcal_lane_$corner.lib
-}
+# Load one corner, as sign-off does, so that each clock's reference register
+# is the one nearest its mean arrival at this corner. One register for all
+# three corners missed sign-off's by up to 18 ps of slack.
+read_liberty $::env(HANDOFF_PLATFORM)/lib/sg13g2_stdcell_$name.lib
+read_liberty $::env(HANDOFF_LANE_VIEWS)/kcal_lane_$corner.lib
 read_verilog $::env(HANDOFF_NETLIST)
 link_design kinglet_cal
-dict for {corner name} $corners {
-  read_spef -corner $corner $::env(HANDOFF_SPEF_STEM)_$corner.spef
-}
+read_spef $::env(HANDOFF_SPEF_STEM)_$corner.spef
 
 # Read the mode's constraints as sign-off does
 set ::clock_tree_built 1
@@ -41,7 +37,7 @@ proc file_lines {path} {
 
 # Inline the common file and replace the mean-arrival procedure by the
 # register it chose, so that the file stands alone
-set text [list "# Kinglet-CAL top, mode $mode, hand-off constraints" \
+set text [list "# Kinglet-CAL top, mode $mode, corner $corner, hand-off constraints" \
   "# Written by flow/handoff/write_sdc.tcl from constraints/kinglet_cal_$mode.sdc" \
   "# and constraints/kinglet_cal_common.sdc on the final layout."]
 foreach line [lrange [file_lines constraints/kinglet_cal_$mode.sdc] 1 end] {
@@ -56,7 +52,7 @@ foreach line [lrange [file_lines constraints/kinglet_cal_$mode.sdc] 1 end] {
       }
       lappend text "# Clocks of the final layout" "set_propagated_clock \[all_clocks\]" "" \
         "# Port delays of each clock count from the clock pin of the register nearest" \
-        "# that clock's mean arrival at the slow, typical and fast corners"
+        "# that clock's mean arrival at the $corner corner"
       continue
     }
     if {$common eq "" && [lindex $text end] eq ""} {
@@ -85,7 +81,7 @@ puts "handoff sdc: wrote $out, [llength $text] lines"
 # write_timing_model would count into every arc
 if {$mode eq "func"} {
   set model [list "# Kinglet-CAL top, constraints of the timing models" \
-    "# Written by flow/handoff/write_sdc.tcl from the mode func hand-off constraints," \
+    "# Written by flow/handoff/write_sdc.tcl from the mode func hand-off constraints of the $corner corner," \
     "# without case analysis and without a driving cell on the clock ports."]
   set drivers 0
   foreach line [lrange $text 3 end] {
