@@ -5,7 +5,9 @@ export TMPDIR ?= /tmp
 BUILD := build
 SIGNOFF_JOBS ?= 8
 
-# Flags of the full sign-off runs: add --release for a release
+# Flags of the full sign-off runs. A development run records its figures in
+# runs/signoff.csv; a release gives SIGNOFF_FLAGS=--release alone, which
+# compares its figures with that record and refuses to write it.
 SIGNOFF_FLAGS ?= --record
 
 .PHONY: all bench mutants coverage test check-floorplan-lane check-floorplan-fault early-lane signoff clean

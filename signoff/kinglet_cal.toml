@@ -7,13 +7,13 @@ design = "design.json"
 [vars]
 lane_views = "build/kcal_lane/views"
 
-# The lane run whose verdict and power the top takes. A workload's power run
-# gives -D lane_report=... of the lane's run of the same workload.
+# The lane run whose verdict and power the top takes. Sign-off takes a
+# lane's power only from a passing run, so the workloads' power runs keep it.
 lane_report = "build/signoff/kcal_lane/report.json"
 
-# Power workload, a run of the bench and the window of its FIGURE lines.
-# Give -D workload=idle -D seed=2 or -D workload=one_lane -D seed=1 for the
-# other two.
+# Power workload, the plusargs of a bench run and the window of its FIGURE
+# lines. Give -D workload=idle -D seed=2 or -D workload=one_lane -D seed=1
+# for the other two.
 workload = "workload"
 seed = "1"
 
@@ -124,7 +124,7 @@ reason = "no register of the map has a field at these bits, so they read 0"
 # the VDD and the VSS tap 10 to 15 um either side of each place, where the
 # grid script found room for the VSS finger.
 [power]
-workload = "test=$workload,seed=$seed"
+workload = "+test=$workload +seed=$seed"
 from_ns = "${workload}_start_ns"
 to_ns = "${workload}_end_ns"
 sources.VDD = [["TopMetal2", 569.92, 1743.90], ["TopMetal2", 1729.76, 1743.90], ["TopMetal2", 2909.60, 1743.90],

@@ -162,8 +162,8 @@ def main():
                        f"{combined:>9.4f}{scaled:>10.4f}  {result}")
             if scaled > DROP_LIMIT_PCT:
                 failures.append(f"{workload} {net}: combined drop {scaled:.3f}% at {DROP_SCALE} times its power")
-    out.append("Each top run counts every lane at the lane's run of the same workload, so the one-lane")
-    out.append("top run carries all four lanes at the loaded lane's power.")
+    out.append("Each top run counts every lane at the full-load power of the lane's sign-off run, so the")
+    out.append("top's idle and one-lane drops are upper bounds.")
     out.append("")
 
     # Compose the whole block from the top's own cells and four lanes
@@ -205,8 +205,8 @@ def main():
                    f"{netlist_ratios[key]:>9.1f}  {result}")
         if result != "met":
             failures.append(f"{key}: block {block_ratio:.1f}%, netlist {netlist_ratios[key]:.1f}%, limit {limit}%")
-    out.append("The lane column is one lane instance. The top's total carries all four lanes at the power of")
-    out.append("the lane run of the same workload, so only its own cells are compared. The netlist column is the project's netlist")
+    out.append("The lane column is one lane instance. The top's total carries all four lanes at their")
+    out.append("full-load power, so only its own cells are compared. The netlist column is the project's netlist")
     out.append(f"check ({options.netlist_power}, {netlist_corner}).")
     out.append("")
 

@@ -56,10 +56,12 @@ worst-paths-fault:
 
 # Power and static drop of the three workloads at both levels, each a bench
 # run and its seed. The one-lane run takes seed 1, which loads lane 0, the
-# instance that the lane's power runs measure. Each top run counts every lane
-# at the power of the lane's run of the same workload, so the lane runs come
-# first, and the one-lane top run carries all four lanes at the loaded lane's
-# power.
+# instance that the lane's power runs measure; the top names it by its
+# plusargs, since its own one-lane bench run has seed 3. Sign-off takes a
+# lane's power only from a passing lane run, so every top run counts each
+# lane at the full-load power of the lane's sign-off run, and the top's idle
+# and one-lane drops are upper bounds. The table composes the whole block
+# from the top's own cells and the lane runs of each workload.
 POWER_WORKLOADS := workload:1 idle:2 one_lane:1
 POWER_JOBS ?= 4
 NETLIST_POWER_LOG ?= $(BUILD)/netlist_checks/power-kinglet_cal/power.log
@@ -71,9 +73,7 @@ power-workloads:
 	  for pair in $(POWER_WORKLOADS); do \
 	    workload=$${pair%%:*}; seed=$${pair#*:}; \
 	    echo "power-workloads: $$level, $$workload, seed $$seed"; \
-	    lane_report=""; \
-	    if [ $$level = kinglet_cal ]; then lane_report="-D lane_report=$(SIGNOFF_RUNS)/power_kcal_lane_$$workload/report.json"; fi; \
-	    signoff run signoff/$$level.toml --only power,ir -D workload=$$workload -D seed=$$seed $$lane_report \
+	    signoff run signoff/$$level.toml --only power,ir -D workload=$$workload -D seed=$$seed \
 	      --out $(SIGNOFF_RUNS)/power_$${level}_$$workload -j $(POWER_JOBS) \
 	      | tee $(CHECKS_OUT)/power/$${level}_$$workload.log || status=1; \
 	  done; \

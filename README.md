@@ -121,7 +121,7 @@ and the views are described in `doc/handoff.rst`.
 | GDS of both levels | `kinglet_cal.gds`, `kcal_lane.gds` | `make handoff` (copies of the ECO'd streams) |
 | Netlists, without and with supply pins | `kinglet_cal.v`, `kinglet_cal.pg.v`, `kcal_lane.v`, `kcal_lane.pg.v` | `make handoff` |
 | SPEF at slow, typical and fast | `kinglet_cal_{slow,typ,fast}.spef`, `kcal_lane_{slow,typ,fast}.spef` | `make handoff` (the sign-off extractions) |
-| SDC by mode | `kinglet_cal_{func,shift,mbist}.sdc` | `make handoff` |
+| SDC by mode and corner | `kinglet_cal_{func,shift,mbist}_{slow,typ,fast}.sdc` | `make handoff` |
 | LEF abstracts | `kinglet_cal.lef` (taps as supply pins), `kcal_lane.lef` | `make handoff` |
 | Liberty models at slow, typical and fast | `kinglet_cal_{slow,typ,fast}.lib`, the lane's `kcal_lane_*.lib` | `make handoff`, one session a corner |
 | Power and IR of the three workloads | `build/checks/power_workloads.txt` | `make power-workloads` (record `runs/power.rst`) |
@@ -140,7 +140,7 @@ gigabytes.
 | `make bench` | The self-checking testbench (twelve runs) through `signoff --only lock,design,bench` |
 | `make lane-eco lane-views` | The lane from RTL to its ECO'd GDS and its LEF and Liberty views |
 | `make top-eco` | The top on the lane views, to its ECO'd GDS |
-| `make signoff` | Both levels from a clean checkout, `signoff run` on each (`SIGNOFF_FLAGS`, default `--record`; a release adds `--release`), every own check and its fault case, the three workloads' power and the hand-off views; passes only on SIGNOFF PASS at both levels |
+| `make signoff` | Both levels from a clean checkout, `signoff run` on each (`SIGNOFF_FLAGS`, default `--record`; a release gives `--release` alone, which compares the figures with `runs/signoff.csv`), every own check and its fault case, the three workloads' power and the hand-off views; passes only on SIGNOFF PASS at both levels |
 | `make netlist-checks` | Four-state reset, scan shift, memory BIST, clock gating, SRAM selects and power ratios on the final netlists |
 | `make flat-timing` | Flat timing of the top with each lane by its instance path, every mode at the slow and fast corners |
 | `make clock-tree` | Flat clock insertion delay, port-register offsets and SRAM clock order (`make clock-tree-fault` shows it fail) |
