@@ -86,3 +86,77 @@ own nets over the limit, and the last antenna round, which places no more
 diodes, left one net. These three misses stand in ``signoff/pending``. The
 rest of sign-off, the own checks and the hand-off were not run on this
 layout.
+
+Routing only what the electrical stage changes
+----------------------------------------------
+
+The two misses of d96102a had one cause. The electrical stage extracted the
+wires in its own session, which spoils them in memory, so it destroyed every
+signal wire, and the first antenna round routed all nets again from their
+guides. Nets that the stage never touched came back on other tracks: the
+lane select behind ``load_slew6659`` reached 324 fF, and its path lost 0.7 ns.
+Since ed306f5 the wires of the timing ECO are extracted in a session of their
+own (``eco_extract.tcl``), the electrical stage reads that SPEF, repairs setup
+and hold after its buffers, and drops only the wires of the nets whose pins it
+changed (``eco_edit.tcl``, shared with the timing ECO). Diodes are placed in
+the antenna rounds only.
+
+Three problems showed up on the way, each in a development run.
+
+- The incremental global route of the changed nets gave up the non-default
+  rule of one clock net at a time under the spine's congestion, and started
+  its overflow loop again after each (``GRT-0273``, nine nets in 18 minutes
+  before it was stopped). The stage now takes the rule off the 111 clock
+  nets first. Their routed wires stay, and the route then took a minute.
+- With bounds of 0.24 pF and 2.0 ns the stage buffered 252 nets. Round 0
+  routed them in 30 minutes and left 66 antenna nets, and the 112 diodes of
+  round 1 stalled the router: one worker in a maze search, one thread busy,
+  86 violations, for over 15 minutes. The bounds are now 0.26 pF and 2.1 ns
+  (176 nets), and ``route_watch.sh`` stops a round whose output stalls for 15
+  minutes, which then runs again from the same database with the next router
+  seed (2dbcaa6). No round of the later runs stalled.
+- The antenna rounds' router still moved some untouched nets onto longer
+  tracks. On 2dbcaa6 two output-port wires came to 312.2 and 310.2 fF
+  (``pt_out_data[126]`` from 199 to 261 fF nominal), and setup to +0.022 ns
+  on the ``m_axis_tready`` paths. A second electrical pass now works on the
+  routed and filled result of the first, with bounds of 0.285 pF and 2.35 ns
+  and a setup margin of 0.1 ns, and routes its own changes in antenna rounds
+  (c60cbf3). It is skipped when it changes nothing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run (development, ECO from the base of 71ab990's inputs)
+     - Nets buffered halfway
+     - Nets routed again
+     - Antenna nets after each round
+     - Setup (ns)
+     - Hold (ns)
+     - Capacitance pins over
+   * - d96102a, two passes, every net routed again
+     - 237 and 242
+     - all
+     - 43, 2, 1, 1
+     - -0.560
+     - +0.025
+     - 2 (324.4 and 323.2 fF)
+   * - 2dbcaa6, one pass
+     - 176
+     - 380
+     - 37, 3, 1, 0
+     - +0.022
+     - +0.055
+     - 2 (312.2 and 310.2 fF)
+   * - c60cbf3, second pass
+     - 176 and 27
+     - 380 and 64
+     - 37, 3, 1, 0 and 3, 0
+     - +0.104
+     - +0.055
+     - 0
+
+The figures are from sign-off runs of parasitics, corners, electrical, slack
+and antenna on each layout. Both passes with their antenna rounds took 25
+minutes, against 38 for the electrical stage and rounds of d96102a. The
+second pass read +0.015 ns before its repair and +0.114 ns after it in its
+own estimate, and sign-off gave +0.104 ns once the changes were routed.

@@ -33,3 +33,7 @@ top-dev-footprint,kinglet_cal,eco,8f70095,-0.154,,0.066,,,,"last ECO repair allo
 top-dev-electrical,kinglet_cal,eco,84fd851,0.137,0,0.066,,,,"electrical stage (one pass) on the ECO variant of 8f70095: slack passes, 2 capacitance pins over (303.6 and 328.2 fF); parasitics, corners, electrical and slack only"
 release-84fd851,both,eco,84fd851,,,,,,,"make signoff --release --record on a clean clone (lane and top base at 71ab990, same inputs); stopped in the top ECO: second antenna round hung on one thread over 20 minutes"
 top-eco-d96102a,kinglet_cal,eco,d96102a,-0.560,-0.691,0.025,,,,"ECO with two electrical passes and antenna rounds in new sessions, 46 minutes; sign-off of parasitics, corners, electrical, slack and antenna: 2 capacitance pins at 324 fF, setup -0.560 ns on 2 endpoints, 1 antenna net"
+top-dev-incremental,kinglet_cal,eco,ed306f5,,,,,,,"electrical stage on the extracted ECO wires, only changed nets routed again; incremental global route stalled on clock-net NDRs (GRT-0273) until they were taken off; 252 nets buffered, 112 diodes, antenna round 1 router stalled over 15 minutes, stopped"
+top-dev-watch,kinglet_cal,signoff,2dbcaa6,0.022,,0.055,,,,"bounds 0.26 pF and 2.1 ns (176 nets), stalled rounds routed again with the next seed (none stalled); sign-off of parasitics, corners, electrical, slack and antenna: 2 capacitance pins over (312.2 and 310.2 fF), antenna clean"
+lane-dev-a69c8e0,kcal_lane,signoff,a69c8e0,0.184,0,0.049,,0,270133,"lane built from the inputs of 71ab990 (equal at a69c8e0); signoff --release SIGNOFF PASS, 30 passed, figures equal those of d761486"
+top-dev-two-pass,kinglet_cal,signoff,a69c8e0,0.104,0,0.055,,0,192390,"second electrical pass (c60cbf3); signoff --release: 30 checks pass, record fails only against the recorded figures of ef729dd (setup 0.354, cell area 186950); IR 0.72% and 0.81%, 170.3 mW"

@@ -7,18 +7,18 @@ kcal_lane,bench_one_lane_end_ns,125797
 kcal_lane,bench_one_lane_start_ns,116865
 kcal_lane,bench_workload_end_ns,454300
 kcal_lane,bench_workload_start_ns,449706
-kcal_lane,cell_area_um2,268789
+kcal_lane,cell_area_um2,270133
 kcal_lane,core_area_um2,1.14777e+06
 kcal_lane,die_area_um2,1.1668e+06
 kcal_lane,excepted_endpoints,0
 kcal_lane,exceptions,9
-kcal_lane,hold_slack_ns,0.04979
+kcal_lane,hold_slack_ns,0.049489
 kcal_lane,period_ns,8.474
-kcal_lane,power_mw,36.435
-kcal_lane,setup_slack_ns,0.238484
-kcal_lane,synth_cells,14272
+kcal_lane,power_mw,36.8471
+kcal_lane,setup_slack_ns,0.183642
+kcal_lane,synth_cells,14392
 kcal_lane,timed_endpoints,18512
-kcal_lane,wire_length_um,812978
+kcal_lane,wire_length_um,822901
 kinglet_cal,bench_burst_cycles,512
 kinglet_cal,bench_idle_end_ns,17923
 kinglet_cal,bench_idle_start_ns,975
@@ -27,16 +27,16 @@ kinglet_cal,bench_one_lane_end_ns,125797
 kinglet_cal,bench_one_lane_start_ns,116865
 kinglet_cal,bench_workload_end_ns,454300
 kinglet_cal,bench_workload_start_ns,449706
-kinglet_cal,cell_area_um2,186949
+kinglet_cal,cell_area_um2,192390
 kinglet_cal,core_area_um2,5.2762e+06
 kinglet_cal,die_area_um2,6.08965e+06
 kinglet_cal,excepted_endpoints,354
 kinglet_cal,exceptions,13
-kinglet_cal,hold_slack_ns,0.080456
+kinglet_cal,hold_slack_ns,0.05475
 kinglet_cal,max_delays_ns,48.474
 kinglet_cal,period_ns,8.474
-kinglet_cal,power_mw,168.236
-kinglet_cal,setup_slack_ns,0.354184
+kinglet_cal,power_mw,170.317
+kinglet_cal,setup_slack_ns,0.10415
 kinglet_cal,synth_cells,6308
 kinglet_cal,timed_endpoints,11749
-kinglet_cal,wire_length_um,1.51408e+06
+kinglet_cal,wire_length_um,1.53858e+06

@@ -195,10 +195,10 @@ top-pictures: $(TOP_STAMPS)/place.done
 	  TOP_PICTURE=congestion TOP_PICTURE_STAGE=congestion TOP_PICTURE_DATA=$(TOP_WORK)/picture_congestion.txt
 	python3 flow/top/picture.py $(TOP_WORK)/picture_congestion.txt runs/kinglet_cal_congestion.png 1200
 
-# Picture of the routed top
+# Picture of the routed top after its ECO
 TOP_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
-runs/kinglet_cal_route.png: $(TOP_STAMPS)/finish.done flow/top/image.py
-	klayout -b -r flow/top/image.py -rd gds=$(TOP_RESULTS)/6_final.gds -rd lyp=$(TOP_PLATFORM)/sg13g2.lyp \
+runs/kinglet_cal_route.png: $(TOP_STAMPS)/eco.done flow/top/image.py
+	klayout -b -r flow/top/image.py -rd gds=$(TOP_ECO_RESULTS)/6_final.gds -rd lyp=$(TOP_PLATFORM)/sg13g2.lyp \
 	  -rd width=1000 -rd out=$@
 
 # Early sign-off. With the lane views at hand it runs on the placed top. CI
