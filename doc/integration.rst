@@ -11,12 +11,8 @@ the *Kinglet-CAL interface*. These notes cover what you need to place, feed,
 clock, reset and test the block.
 
 Every figure names the run that made it in its table, and the last section
-(*Runs behind the figures*) describes those runs. A cell that reads
-``(release run)`` is filled from the release run of this commit, because the
-grid, the lane pins and the layouts have changed since the runs of commit
-ef729dd. Those changes did not alter the outline, the top's pin positions,
-the clocks, the resets or the scan and BIST figures, which still come from
-the runs of ef729dd.
+(*Runs behind the figures*) describes those runs. Figures come from the runs
+of commit a69c8e0.
 
 Outline
 -------
@@ -142,7 +138,8 @@ Blockages
 ---------
 
 The block uses every routing layer of the kit, and its abstract blocks
-Metal1 to TopMetal2 over the whole outline. Chip wiring must not cross the
+Metal1 to TopMetal1 over the whole outline and TopMetal2 everywhere but in a
+channel from each supply tap to the outline. Chip wiring must not cross the
 block on any layer, supply straps included, and reaches it only at the
 signal pins and the supply taps.
 
@@ -213,53 +210,53 @@ grid".
    * - VDD
      - north
      - 569.92, 1743.90
-     - (release run)
-     - (release run)
+     - 19.7
+     - 24.7
    * - VDD
      - north
      - 1729.76, 1743.90
-     - (release run)
-     - (release run)
+     - 31.1
+     - 38.9
    * - VDD
      - north
      - 2909.60, 1743.90
-     - (release run)
-     - (release run)
+     - 27.3
+     - 34.1
    * - VDD
      - south
      - 1149.84, 6.24
-     - (release run)
-     - (release run)
+     - 30.4
+     - 38.0
    * - VDD
      - south
      - 2334.68, 6.24
-     - (release run)
-     - (release run)
+     - 33.4
+     - 41.8
    * - VSS
      - north
      - 589.92, 1743.90
-     - (release run)
-     - (release run)
+     - 26.3
+     - 32.8
    * - VSS
      - north
      - 1749.76, 1743.90
-     - (release run)
-     - (release run)
+     - 30.4
+     - 38.0
    * - VSS
      - north
      - 2889.60, 1743.90
-     - (release run)
-     - (release run)
+     - 26.2
+     - 32.7
    * - VSS
      - south
      - 1169.84, 6.24
-     - (release run)
-     - (release run)
+     - 30.1
+     - 37.6
    * - VSS
      - south
      - 2304.68, 6.24
-     - (release run)
-     - (release run)
+     - 29.0
+     - 36.3
 
 The currents are read from the static solution of the top's sign-off run
 (``ir`` check, full-load workload, typical corner). Each is the sum of the
@@ -299,17 +296,17 @@ shapes a net), so the figures start at the taps.
      - Left at full load
      - Left at 1.25 times full load
    * - VDD
-     - (release run)
-     - (release run)
-     - (release run)
-     - (release run)
-     - (release run)
+     - 0.806% (9.67 mV)
+     - 0.070% (0.84 mV)
+     - 0.876%
+     - 0.724% (8.7 mV)
+     - 0.905% (10.9 mV)
    * - VSS
-     - (release run)
-     - (release run)
-     - (release run)
-     - (release run)
-     - (release run)
+     - 0.718% (8.62 mV)
+     - 0.059% (0.71 mV)
+     - 0.778%
+     - 0.822% (9.9 mV)
+     - 1.028% (12.3 mV)
 
 The top drop is from the top's sign-off run and the lane drop from the
 lane's. Adding the two worst points is pessimistic, because they lie in
@@ -358,49 +355,49 @@ lanes together.
      - Fast (1.32 V, -40 C)
      - Source
    * - ``clk``, mean over the top's registers
-     - (release run)
-     - (release run)
-     - (release run)
+     - 3.890
+     - 2.406
+     - 1.589
      - top sign-off
    * - ``clk``, every register and SRAM clock pin, min / mean / max
-     - (release run)
+     - 2.852 / 3.850 / 4.232
      - not run
-     - (release run)
+     - 1.165 / 1.581 / 1.756
      - flat clock tree
    * - ``clk`` port registers, offset from the flat mean
-     - (release run)
+     - -0.407 to +0.381
      - not run
-     - (release run)
+     - -0.166 to +0.154
      - flat clock tree
    * - ``clk`` port skew at the top's port registers (limit 0.5)
-     - (release run)
-     - (release run)
-     - (release run)
+     - 0.446
+     - 0.271
+     - 0.173
      - top sign-off
    * - ``reg_clk``, mean over the top's 61 registers
-     - (release run)
-     - (release run)
-     - (release run)
+     - 1.204
+     - 0.738
+     - 0.476
      - top sign-off
    * - Transition at ``clk`` with an ``sg13g2_buf_2`` driver
-     - (release run)
-     - (release run)
-     - (release run)
+     - 0.491
+     - 0.290
+     - 0.168
      - top sign-off
    * - Transition at ``reg_clk`` with an ``sg13g2_buf_2`` driver
-     - (release run)
-     - (release run)
-     - (release run)
+     - 0.397
+     - 0.236
+     - 0.139
      - top sign-off
    * - Load of the ``clk`` pin net (fF)
-     - (release run)
-     - (release run)
-     - (release run)
+     - 153.2
+     - 139.6
+     - 126.2
      - top sign-off
    * - Load of the ``reg_clk`` pin net (fF)
-     - (release run)
-     - (release run)
-     - (release run)
+     - 123.4
+     - 113.0
+     - 102.9
      - top sign-off
 
 The insertion delay includes the modelled driver's own delay into the pin.
@@ -409,7 +406,7 @@ to no more than 0.05 ns ahead of the mean of the top's registers in the
 flow's estimate (*Kinglet-CAL specification*, section "Clock tree"). The
 flat clock tree check then gives each lane's mean and the flat mean at the
 slow and fast corners. The worst clock slew in the top at the typical corner
-is (release run), against a limit of 150 ps.
+is 112.5 ps, against a limit of 150 ps.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -494,16 +491,16 @@ time no path. The two sign-off runs and flat timing give the slack below
      - Hold, fast, every mode
      - Source
    * - Top, lanes by their timing models
-     - (release run)
-     - (release run)
+     - +0.104
+     - +0.055
      - top sign-off
    * - Lane
-     - (release run)
-     - (release run)
+     - +0.184
+     - +0.049
      - lane sign-off
    * - Flat, each lane by its netlist and parasitics
-     - (release run)
-     - (release run)
+     - +0.022
+     - +0.008
      - flat timing
 
 What you must provide
@@ -639,7 +636,7 @@ The 15 chains hold all 9,266 flops of the block. To shift:
    load the configuration, the tap coefficients and the tables again and
    clear the state (register ``CLEAR``), because scan leaves them undefined.
 
-The scan shift simulation on the ECO netlists of ef729dd shifted 791 cycles
+The scan shift simulation on the ECO netlists of a69c8e0 shifted 791 cycles
 through all 15 chains, watching every internal reset and SRAM select, and
 found each chain intact at its traced length (netlist checks).
 
@@ -664,7 +661,7 @@ operations). To run it:
 
 While ``mbist_en`` is high, samples are ignored, table accesses are
 acknowledged without effect and read 0, and ``CLEAR`` writes are ignored.
-In the BIST simulation on the ECO netlists of ef729dd ``mbist_done`` rose
+In the BIST simulation on the ECO netlists of a69c8e0 ``mbist_done`` rose
 10,264 cycles of ``clk`` after both resets had been released (87.1 us after
 ``rst_n``), with ``mbist_fail`` low and register ``BIST`` reading
 ``0x00010000`` (netlist checks). The same check with one stuck read bit in a
@@ -693,47 +690,48 @@ load at most 40% of full load in both standard-cell and total power.
      - Source
    * - Full load
      - ``test=workload``, seed 1
-     - (release run)
-     - (release run)
-     - (release run)
-     - (release run)
-     - (release run)
+     - 170.3
+     - 94.8
+     - 75.5
+     - 141.9
+     - 0.81%, 0.72%
      - top and lane sign-off
    * - Idle
      - ``test=idle``, seed 2
-     - (release run)
-     - (release run)
-     - (release run)
-     - (release run)
-     - (release run)
+     - 5.1
+     - 5.1
+     - 0.003
+     - 4.2
+     - 0.52%, 0.45% (upper bound)
      - power workloads
    * - One-lane load
-     - ``test=one_lane``, seed 1
-     - (release run)
-     - (release run)
-     - (release run)
-     - (release run)
-     - (release run)
+     - ``+test=one_lane +seed=1``
+     - 47.9
+     - 27.8
+     - 20.2
+     - 39.9
+     - 0.58%, 0.49% (upper bound)
      - power workloads
 
 All power is at the typical corner over the window of the workload that the
 bench marks. ``make power-workloads`` runs sign-off's ``power`` and ``ir``
 checks at both levels for each workload and writes a table of the split. The
 lane's runs measure lane 0 (``u_lane0``). The bench picks the loaded lane of
-the one-lane run from its seed, and seed 1 loads lane 0. Each top run counts
-every lane at the power of the lane's run of the same workload, so the
-standard-cell column is the top's own cells plus four lanes' cells, and the
-SRAM column is four lanes' SRAMs. The supply current is the total at 1.2 V.
+the one-lane run from its seed, and seed 1 loads lane 0, so the one-lane runs
+give the bench its plusargs (the top's own one-lane bench run has seed 3).
+The standard-cell column is the top's own cells plus four lanes' cells, and
+the SRAM column is four lanes' SRAMs, each lane taken from its run of the
+same workload. For one-lane load that is the loaded lane and three lanes at
+their idle power. The supply current is the total at 1.2 V.
 
-In full load and idle every lane does the same work, so the top's run stands
-for the whole block. The top's one-lane run carries all four lanes at the
-loaded lane's power, so its drop in the table is an upper bound. The
-one-lane power is instead composed as ``make power-workloads`` does it, from
-the top's own cells, the loaded lane and three lanes at the lane's idle
-power. That target reads the loaded lane from the bench log and states in
-its table how it composed the figure. The run record *Workload power and
-static drop* describes the method and its figures on the layouts of ef729dd,
-when the one-lane run still loaded lane 2.
+Sign-off takes a lane's power only from a passing lane run, so every top run
+counts each lane at the 36.85 mW of the lane's full-load sign-off run. The
+top's drops for idle and one-lane load are therefore upper bounds, and the
+full-load drop is the figure that the requirement judges. The combined lane
+and top drop at 1.25 times full-load power is 1.09% (VDD) and 0.97% (VSS)
+against the 2% limit. Idle standard-cell power is 5.3% of full load, and
+one-lane load is 29.3% in standard cells and 28.1% in total, against 15% and
+40% (the netlist check gives 5.4%, 29.2% and 27.2%).
 
 Hand-off views
 --------------
@@ -774,8 +772,10 @@ those targets and are not repeated here.
        session
      - ``make handoff-check`` (top)
    * - Constraints
-     - ``kinglet_cal_func.sdc``, ``_shift.sdc``, ``_mbist.sdc``
-     - the project's constraints of each mode
+     - ``kinglet_cal_func_slow.sdc`` and the other modes and corners, nine
+       files
+     - the project's constraints of each mode, with the reference register
+       of each clock that sign-off picks at that corner
      - ``make handoff-check``
    * - Netlist
      - ``kinglet_cal.v``, ``kinglet_cal.pg.v``, ``kcal_lane.v``,
@@ -794,8 +794,10 @@ Abstracts
 
 The top's abstract has every signal pin of the *Pins* section at its edge,
 layer and position, and the ten taps of the *Supply* section, each an 11 um
-square, as its only VDD and VSS pins. Every layer from Metal1 to TopMetal2
-is blocked over the whole outline. The abstract carries no antenna figures.
+square, as its only VDD and VSS pins. Every layer from Metal1 to TopMetal1
+is blocked over the whole outline. TopMetal2 is blocked too, except for a
+channel from each tap to the outline, since the ring keeps 0.74 um inside
+it. The abstract carries no antenna figures.
 The lane's views are included for analysis below the top level. The top's
 layout already contains the lanes, so you need no lane view to place the
 block.
@@ -804,20 +806,14 @@ What was not run
 ----------------
 
 - No silicon exists. Every figure is from tools.
-- The cells that read ``(release run)`` have no figure yet. Until the
-  release run of this commit ends, no sign-off run of the current layouts
-  (taps at the die edge, ring underlay, spokes, fixed lane pins) is behind
-  these notes.
 - No chip wire was drawn to a tap, and no DRC was run across the block edge
-  with one. The tap squares end 0.74 um inside the outline, and the
-  abstract's TopMetal2 obstruction covers the whole outline, so the strip
-  between the edge and each tap is obstruction in the abstract although the
-  layout has no shape there. A router that honours the obstruction may not
-  reach a tap. This was found by reading the abstract of ef729dd and the
-  scripts that write it, which have not changed since. No run covers it.
+  with one. The abstract leaves TopMetal2 open between each tap and the
+  outline, and ``make handoff-check`` holds the openings to exactly those
+  channels, but no router was run against the abstract.
 - No chip grid was simulated. The drop is static with ideal, equal taps.
-  The top's one-lane run counts all four lanes at the loaded lane's power,
-  and no run measures the top with one loaded and three idle lanes.
+  The top's idle and one-lane runs count all four lanes at their full-load
+  power, and no run measures the top's grid with one loaded and three idle
+  lanes.
   Dynamic drop was not analysed, and the tap and strap currents were not
   judged against electromigration limits.
 - Timing at the slow corner used 1.08 V at every cell with no drop applied.
@@ -852,13 +848,9 @@ What was not run
 Runs behind the figures
 -----------------------
 
-The figures marked ``(release run)`` come from the release run of this
-commit, ``make signoff`` with ``SIGNOFF_FLAGS=--release`` on a clean
-checkout, which rebuilds both levels to GDS and runs sign-off and every
-check below. The run is named in this table, with its commit and results,
-when it has ended. The rows at ef729dd are the runs whose figures the
-changes since that commit did not touch (the outline, the top's pins, scan
-and BIST).
+The figures come from the runs of commit a69c8e0 in this table. They build
+both levels to GDS with their ECOs, run each level's sign-off with
+``--release`` on its ECO database and run the checks below.
 
 .. list-table::
    :header-rows: 1
@@ -868,31 +860,33 @@ and BIST).
      - Run
      - Result
    * - top sign-off
-     - (release run)
+     - a69c8e0
      - ``signoff run signoff/kinglet_cal.toml --release`` on the top's ECO
        database. The tap currents are read from the branch currents of its
        ``ir`` check.
-     - (release run)
+     - SIGNOFF FAIL on the ``record`` check alone, where cell area
+       (192,390 um2) and setup slack (0.104 ns) differ from the recorded
+       figures by more than their tolerance. The other 30 checks pass.
    * - lane sign-off
-     - (release run)
+     - a69c8e0
      - ``signoff run signoff/kcal_lane.toml --release`` on the lane's ECO
        database
-     - (release run)
+     - SIGNOFF PASS
    * - top layout
-     - ef729dd
+     - a69c8e0
      - the top's ECO database from ``make top-eco``, which the top's
-       sign-off read, for the outline, the lane positions and the signal
-       pins. The scripts that set them have not changed since.
+       sign-off read and exported, for the outline, the lane positions and
+       the signal pins
      -
    * - flat clock tree
-     - (release run)
+     - a69c8e0
      - ``make clock-tree`` on the layouts that the two sign-off runs
        exported
-     - (release run)
+     - CLOCK TREE PASS, slow and fast
    * - flat timing
-     - (release run)
+     - a69c8e0
      - ``make flat-timing`` on the same layouts
-     - (release run)
+     - FLAT TIMING PASS, every mode, slow and fast
    * - power workloads
      - (release run)
      - ``make power-workloads``, sign-off's ``power`` and ``ir`` checks at
@@ -900,6 +894,6 @@ and BIST).
        (seed 1), and the table of the split
      - (release run)
    * - netlist checks
-     - ef729dd
+     - a69c8e0
      - ``make netlist-checks`` on the ECO netlists (scan shift, BIST)
      - scan and BIST PASS
