@@ -223,3 +223,52 @@ What was not measured
 - Power was taken at the typical corner only, and the drop is static, with
   ideal supplies at the lane's TopMetal1 pins and at the top's five TopMetal2
   taps per net. Dynamic drop and current density were not judged.
+
+On the layouts of a69c8e0
+-------------------------
+
+The grid, the lane pins and both layouts changed after ef729dd, so the six
+runs were made again, by ``make power-workloads`` in the development build
+of a69c8e0's layouts (the lane and the top that its sign-off runs read). Two
+things changed in the method. The top's sign-off configuration names its
+workload by the bench's plusargs, as the lane's does, because its own
+one-lane bench run has seed 3 (lane 2), and seed 1 loads lane 0, the lane
+that the lane's runs measure. Sign-off takes a lane's power at the top only
+from a passing lane run, and the lane's power runs are partial, so every top
+run now keeps the lane's full-load sign-off report and counts each lane at
+36.85 mW. Before this change the top's runs counted each lane at 0 mW
+(22.93 mW for the top at full load), which the table did not catch.
+
+::
+
+    level       workload      total    cells   macros   VDD mV    VDD %   VSS mV    VSS %
+    kcal_lane   workload     36.847   17.977   18.870    0.837   0.0698    0.712   0.0593
+    kcal_lane   idle          0.474    0.473    0.001    0.125   0.0104    0.149   0.0124
+    kcal_lane   one_lane     38.503   18.329   20.174    0.866   0.0722    0.717   0.0597
+    kinglet_cal workload    170.317   22.929  147.388    9.670   0.8059    8.620   0.7183
+    kinglet_cal idle        150.560    3.172  147.388    6.250   0.5206    5.440   0.4534
+    kinglet_cal one_lane    155.399    8.011  147.388    6.940   0.5787    5.830   0.4857
+
+    workload  rail     lane %    top %    sum %   x1.25 %  result
+    workload  VDD      0.0698   0.8059   0.8757    1.0946  met
+    workload  VSS      0.0593   0.7183   0.7776    0.9720  met
+
+    Whole block, top's own cells plus four lanes (mW)
+    workload       cells     total
+    workload      94.836   170.317
+    idle           5.064     5.067
+    one_lane      27.759    47.936
+
+    ratio             limit     lane  top own    block  netlist  result
+    idle cells           15      2.6     13.8      5.3      5.4  met
+    one_lane cells       40    102.0     34.9     29.3     29.2  met
+    one_lane total       40    104.5        -     28.1     27.2  met
+
+The combined drop at 1.25 times full-load power is 1.09% on VDD and 0.97%
+on VSS, against 2%. Because each top run carries the lanes at full load,
+the top's idle and one-lane drops are upper bounds. The loaded lane of the
+one-lane run draws a little more than a lane at full load (38.50 against
+36.85 mW), since its 32 strips take every sample of the burst. The whole
+block is composed from the top's own cells and the lane runs of the same
+workload, with three lanes at their idle power in the one-lane load, and
+meets both ratios, as the netlist check does.

@@ -13,57 +13,57 @@ BIST, resets and clock gating.
 
 ![Routed top level with its four lanes](runs/kinglet_cal_route.png)
 
-**Status.** The lane partition gives SIGNOFF PASS under the release bars
-(`signoff run signoff/kcal_lane.toml --release`, development run of commit
-d761486, whose lane inputs equal those of HEAD). The top is not signed off
-on its final layout. It was rebuilt with fixed lane pins and a new supply
-grid, and its full sign-off run on that layout (development run of 71ab990)
-passed DRC, LVS, routing, IR (0.85% and 0.74%) and timing but failed
-`electrical` on 5 slew and 29 capacitance pins. The ECO then gained a stage
-that repairs slew and capacitance on the routed wires, and its antenna
-rounds each route in a session of their own after the router hung twice.
-The ECO of d96102a ran to its end in the release clone (46 minutes), and a
-sign-off run of parasitics, corners, electrical, slack and antenna on it
-failed three checks, which stand in `signoff/pending`: two capacitance pins
-at 324 fF, setup -0.560 ns on two endpoints (`u_upload.lane[0]` to
-`u_control.core_rdata[14]`, hold +0.025 ns) and one net over the antenna
-ratio. The clean-checkout `make signoff SIGNOFF_FLAGS="--release --record"`
-of 84fd851 was stopped in the top's ECO. Release 1.0 is therefore not
-named. RTL freeze is at f39df42, and the one RTL change since (c1cf121)
-gives its failing test as the reason.
+**Status.** Both levels give SIGNOFF PASS on their final layouts. The lane
+passed `signoff run signoff/kcal_lane.toml --release` (30 checks) and the
+top `signoff run signoff/kinglet_cal.toml --record` (30 checks) in
+development runs on the layouts that commit a69c8e0 builds, and every own
+check and its fault case passes on them. The clean-checkout release run,
+`make signoff SIGNOFF_FLAGS=--release` of 3e8a5bd, which rebuilds both
+levels and must give the same layouts, was still running when this was
+written, so release 1.0 is not named yet. RTL freeze is at f39df42, and the
+one RTL change since (c1cf121) gives its failing test as the reason.
 
 ## Targets and results
 
-The lane column is the development sign-off run at d761486 (`--release`,
-SIGNOFF PASS, 30 checks passed). The top column names its run in each row.
+Both columns are the development sign-off runs of a69c8e0's layouts (lane
+`--release`, top `--record`), and the rows below the table name their own
+runs.
 
 | Target | Required | Lane | Top |
 |---|---|---|---|
-| Setup slack, slow corner, every mode | >= 0 | +0.184 ns | -0.560 ns, 2 endpoints (d96102a); passed at 71ab990 |
-| Hold slack, fast corner, every mode | >= 0 | +0.049 ns | +0.025 ns (d96102a) |
-| Static IR drop at full load | 0.3% lane, 1.3% top (1.17% aimed) | 0.070% | 0.85% VDD, 0.74% VSS (sign-off `ir`, development run of 71ab990) |
-| DRC (kit deck, no waiver), LVS | clean | clean | clean (development run of 71ab990) |
-| Electrical (slew, capacitance, fanout) | Liberty's and the SDC's limits | met | 2 capacitance pins at 324 fF (d96102a); 5 slew and 29 capacitance pins at 71ab990 |
+| Setup slack, slow corner, every mode | >= 0 | +0.184 ns | +0.104 ns |
+| Hold slack, fast corner, every mode | >= 0 | +0.049 ns | +0.055 ns |
+| Static IR drop at full load | 0.3% lane, 1.3% top (1.17% aimed) | 0.070% | 0.81% VDD, 0.72% VSS |
+| Combined drop at 1.25 times full load | 2% | 1.09% VDD, 0.97% VSS (`make power-workloads`) | |
+| DRC (kit deck, no waiver), LVS | clean | clean | clean |
+| Electrical (slew, capacitance, fanout) | Liberty's and the SDC's limits | met | met, worst 284.1 fF of 300 and 1.798 ns of 2.507 |
+| Antennas | none | none | none |
 | Outline (goal) | 1,167,000 and 6,090,000 um2 | 1,166,797 um2 | 6,089,647 um2 |
-| Clock slew at typical | <= 150 ps | 87.0 ps | not run on the final layout |
-| Port-register skew | 500 ps with macros | 343 ps | not run on the final layout |
+| Clock slew at typical | <= 150 ps | 87.0 ps | 112.5 ps |
+| Port-register skew | 500 ps with macros | 343 ps | 446 ps |
 | Burst of 2,048 samples | 512 cycles | 512 (`bench_burst_cycles`) | 512 |
 | Input to output latency | <= 14 cycles | 11 | 11 |
-| Line and branch coverage | >= 90% | 100% and 98.1% | pass (71ab990) |
-| Mutants caught, top bench alone (all, control) | 85%, 70% | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 (`--only mutants` at 43aea6a) |
-| Gate simulation from random starts | every run passes | 24 of 24 | 24 of 24 (71ab990) |
-| Cells (synthesized, planned) | | 14,392 (plan 14,400) | 6,308 (plan 6,300) |
-| Full-load power (typical corner) | | 36.85 mW | 170 mW (71ab990) |
+| Line and branch coverage | >= 90% | 100% and 98.1% | 100% and 99.2% |
+| Mutants caught, top bench alone (all, control) | 85%, 70% | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 |
+| Gate simulation from random starts | every run passes | 24 of 24 | 24 of 24 |
+| Idle and one-lane power against full load | 15% and 40% | 5.3% idle, 29.3% one-lane cells, 28.1% one-lane total (whole block, `make power-workloads`) | |
+| Cells (synthesized, placed) | | 14,392 and 16,613 | 6,308 and 11,159 |
+| Full-load power (typical corner) | | 36.85 mW | 170.3 mW with four lanes |
 
-Flat timing, the flat clock tree, the netlist checks (four-state reset, scan
-shift, BIST, clock gating, SRAM selects, idle and one-lane power), TM2.bR on
-the GDS, the workload power and IR table, the worst paths and the hand-off
-views are made by the same `make signoff` run and are not yet measured on
-this layout.
+The limiting paths are, in the lane, `in_valid` to the enable of the first
+stage's clock gate (`u_datapath.g_stage_gate[0]`, 5.0 ns of input budget
+and six cells), and at the top `m_axis_tready` to the stream's skid
+register (4.2 ns of input budget and eight cells, 2.82 ns), with hold
+limited at the top by the core reset's removal at `u_core_reset.chain[1]`
+(`make worst-paths`). Flat timing with each lane by its netlist gives setup
++0.022 ns and hold +0.008 ns in the worst mode, and the flat clock tree,
+the netlist checks (four-state reset, scan shift through all 15 chains,
+BIST, clock gating, SRAM selects, idle and one-lane power), TM2.bR on the
+GDS and the hand-off check pass on the same layouts.
 
 ## Closed and open
 
-Closed in this round (commits after ef729dd):
+Closed since ef729dd:
 
 - A state read that met a write-back of its word returned undefined data.
   Bench run `test=state_read` fails on the frozen RTL, the lane now waits for
@@ -76,36 +76,30 @@ Closed in this round (commits after ef729dd):
   survivors change nothing at a port or macro pin (`runs/kcal_lane_signoff.rst`).
 - The top grid: taps of both nets at the die edge (the VSS taps were
   unreachable, K6), a TopMetal1 underlay under the ring edges and TopMetal2
-  spokes to the straps bring the top's drop from 1.28% to 0.85%
+  spokes to the straps bring the top's drop from 1.28% to 0.81%
   (`runs/kinglet_cal_ir_routed.rst`).
+- The top's ECO repairs slew and capacitance on extracted routed wires in
+  two passes and routes only the nets it changes, with antenna rounds in
+  sessions of their own and a watch that routes a stalled round again with
+  the next seed (`runs/kinglet_cal_eco_stages.rst`).
 - Planned size per level as sign-off counts it (specification, Planned size),
   worst paths per level and mode (`make worst-paths`), power and IR of the
   three workloads (`make power-workloads`, `runs/power.rst`), hand-off views
-  (`make handoff`), and integration notes (`doc/integration.rst`).
+  (`make handoff`, constraints one file a mode and corner), and integration
+  notes (`doc/integration.rst`).
 
 Open:
 
-- The top's sign-off on its final layout. The ECO changed three times in
-  this round: the antenna diodes are routed in new sessions after a router
-  worker ran alone for over 20 minutes twice, and slew and capacitance are
-  repaired on the routed wires after sign-off's electrical check failed on
-  output and scan nets. A development run of that repair (one pass, on an ECO
-  variant that was later reverted) left two capacitance pins over 300 fF, at
-  303.6 and 328.2 fF, with setup +0.137 ns and hold +0.066 ns. The ECO of
-  d96102a, with a second repair pass, left 2 pins at 324 fF, setup
-  -0.560 ns and one antenna net (`signoff/pending`).
-- The release run's clone built the lane and the top's stages before the ECO
-  at commit 71ab990 and followed the ECO changes after them; the lane's
-  inputs and those of the top's earlier stages are equal in all of these
-  commits, so make did not rebuild them.
-- Flat timing, the flat clock tree, the netlist checks, TM2.bR on the GDS,
-  the workload power table, the worst paths and the hand-off views have not
-  been run on the final layout. Their figures in the run records and the
-  integration notes are from ef729dd or are marked `(release run)`.
+- Release 1.0 needs the clean-checkout run of one commit with `--release`
+  at both levels, the own checks and the hand-off views, recorded in
+  `runs/`.
+- Margins are thin in places: flat hold +0.008 ns (a reset removal path),
+  flat setup +0.022 ns, and port-register skew 446 ps of 500 ps at the top.
+- The top's idle and one-lane drops count every lane at its full-load
+  power, since sign-off takes a lane's power only from a passing lane run,
+  so they are upper bounds.
 - The lane's own drop and the top's drop are added at their worst points,
   and the chip grid between the pads and the taps is not simulated.
-- The integration notes carry `(release run)` where a figure of the release
-  run is still to be filled in.
 
 ## Hand-off views
 
