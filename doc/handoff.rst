@@ -118,8 +118,9 @@ Results
 ~~~~~~~
 
 These figures are from ``make handoff``, ``make handoff-check`` and ``make
-handoff-fault`` on the databases that the last recorded sign-off runs of
-both levels read. The parasitics of both levels came from those runs.
+handoff-fault`` in the development build of a69c8e0's layouts, on the
+databases that the sign-off runs of both levels read. The parasitics of both
+levels came from those runs.
 
 .. list-table::
    :header-rows: 1
@@ -128,28 +129,31 @@ both levels read. The parasitics of both levels came from those runs.
      - Result
    * - Top ports
      - 32 ports (632 bits) in the netlist, abstract and all three models
+   * - Abstract
+     - every pin on its interface edge and layer, six layers below TopMetal2
+       blocked over the outline, TopMetal2 open in exactly the ten tap
+       channels (81.40 um2)
    * - Setup and hold arcs
      - 1,193 a corner, worst difference 0.0 ps
    * - Clock-to-output arcs
-     - 602 a corner, model up to 7.3 ps (slow), 6.9 ps (typical) and 6.4 ps
-       (fast) earlier than the netlist, at ``pt_out_valid``
+     - 602 a corner, model up to 9.2 ps (slow), 8.9 ps (typical) and
+       11.2 ps (fast) earlier than the netlist
    * - Constraints
-     - worst setup slack within 4.1 ps of the project's constraints in every
-       mode and corner, worst hold slack equal to 0.1 ps
+     - worst setup and hold slack equal to those of the project's
+       constraints (0.0 ps) in every mode and corner
    * - Run time
-     - ``make handoff`` 49 s from an empty folder, ``make handoff-check``
-       42 s, ``make handoff-fault`` 36 s
+     - ``make handoff-check`` with the views rebuilt 2 min
 
 The fault run drops the pin ``smp_valid[2]`` from the abstract, moves one
 VDD tap 20 um east, shifts the slow model's setup arc of ``smp_data[3]`` by
-100 ps and raises the setup uncertainty of mode ``func`` by 100 ps. The
-check fails on each of them.
+100 ps and raises the setup uncertainty of mode ``func`` at the slow corner
+by 100 ps. The check fails on each of them.
 
 Limits of the views
 ~~~~~~~~~~~~~~~~~~~
 
 The models give one clock-to-output per arc, the latest. On this layout the
-earliest arrival at any output is at most 0.4 ps before the latest, so the
+earliest arrival at any output is at most 0.6 ps before the latest, so the
 chip's hold checks at the outputs lose no more than that.
 
 The models count every input from no clock. ``rst_n`` therefore has a hold

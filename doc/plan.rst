@@ -120,20 +120,18 @@ top's count:
      - 5,700
      - 6,300
      - 1,514
-     - 10,800
+     - 11,200
 
 Logic cells are the cells of the synthesized netlist without buffers and
 tie cells, which sign-off's size check counts against its limit.
 Synthesized cells include them. Placed cells are the final layout's
 instances without fill and macros, after scan, timing repair, the clock
-tree, antenna diodes and the ECO. The lane's counts are those of its
-sign-off run of d761486, the top's placed count that of its signed-off
-layout of ef729dd, to which the ECO of the new grid adds several hundred
-buffers. The whole block then holds about 77,000 placed cells (the top's
-10,800 and four lanes of 16,600), against the requirement's estimate of
-about 75,000. The requirement's estimate of
-11,000 cells for the top's own logic assumed more than the units of the
-plan need.
+tree, antenna diodes and the ECO. The counts are those of the sign-off runs
+of a69c8e0's layouts (14,392 synthesized and 16,613 placed in the lane,
+6,308 and 11,159 at the top). The whole block holds 77,611 placed cells (the
+top's and four lanes'), against the requirement's estimate of about 75,000.
+The requirement's estimate of 11,000 cells for the top's own logic assumed
+more than the units of the plan need.
 
 Lane pipeline
 -------------
