@@ -11,8 +11,8 @@ the *Kinglet-CAL interface*. These notes cover what you need to place, feed,
 clock, reset and test the block.
 
 Every figure names the run that made it in its table, and the last section
-(*Runs behind the figures*) describes those runs. Figures come from the runs
-of commit a69c8e0.
+(*Runs behind the figures*) describes those runs. The figures are those of
+release 1.0 (commit 3e8a5bd).
 
 Outline
 -------
@@ -636,7 +636,7 @@ The 15 chains hold all 9,266 flops of the block. To shift:
    load the configuration, the tap coefficients and the tables again and
    clear the state (register ``CLEAR``), because scan leaves them undefined.
 
-The scan shift simulation on the ECO netlists of a69c8e0 shifted 791 cycles
+The scan shift simulation on the ECO netlists of release 1.0 shifted 791 cycles
 through all 15 chains, watching every internal reset and SRAM select, and
 found each chain intact at its traced length (netlist checks).
 
@@ -661,7 +661,7 @@ operations). To run it:
 
 While ``mbist_en`` is high, samples are ignored, table accesses are
 acknowledged without effect and read 0, and ``CLEAR`` writes are ignored.
-In the BIST simulation on the ECO netlists of a69c8e0 ``mbist_done`` rose
+In the BIST simulation on the ECO netlists of release 1.0 ``mbist_done`` rose
 10,264 cycles of ``clk`` after both resets had been released (87.1 us after
 ``rst_n``), with ``mbist_fail`` low and register ``BIST`` reading
 ``0x00010000`` (netlist checks). The same check with one stuck read bit in a
@@ -848,52 +848,48 @@ What was not run
 Runs behind the figures
 -----------------------
 
-The figures come from the runs of commit a69c8e0 in this table. They build
-both levels to GDS with their ECOs, run each level's sign-off with
-``--release`` on its ECO database and run the checks below.
+The figures come from the release run of commit 3e8a5bd, ``make signoff
+SIGNOFF_FLAGS=--release`` on a clean clone. It builds both levels to GDS
+with their ECOs, runs each level's sign-off with ``--release`` on its ECO
+database and runs the checks below. They were first read from development
+runs of the layouts that commit a69c8e0 builds, and the release run gave the
+same figures in every sign-off report and own check.
 
 .. list-table::
    :header-rows: 1
 
    * - Name
-     - Commit
      - Run
      - Result
    * - top sign-off
-     - a69c8e0
      - ``signoff run signoff/kinglet_cal.toml --release`` on the top's ECO
        database. The tap currents are read from the branch currents of its
        ``ir`` check.
-     - SIGNOFF FAIL on the ``record`` check alone, where cell area
-       (192,390 um2) and setup slack (0.104 ns) differ from the recorded
-       figures by more than their tolerance. The other 30 checks pass.
+     - SIGNOFF PASS, 31 checks
    * - lane sign-off
-     - a69c8e0
      - ``signoff run signoff/kcal_lane.toml --release`` on the lane's ECO
        database
-     - SIGNOFF PASS
+     - SIGNOFF PASS, 30 checks
    * - top layout
-     - a69c8e0
      - the top's ECO database from ``make top-eco``, which the top's
        sign-off read and exported, for the outline, the lane positions and
        the signal pins
      -
    * - flat clock tree
-     - a69c8e0
      - ``make clock-tree`` on the layouts that the two sign-off runs
        exported
      - CLOCK TREE PASS, slow and fast
    * - flat timing
-     - a69c8e0
      - ``make flat-timing`` on the same layouts
      - FLAT TIMING PASS, every mode, slow and fast
    * - power workloads
-     - (release run)
      - ``make power-workloads``, sign-off's ``power`` and ``ir`` checks at
        both levels for full load (seed 1), idle (seed 2) and one-lane load
        (seed 1), and the table of the split
-     - (release run)
+     - POWER TABLE PASS
    * - netlist checks
-     - a69c8e0
      - ``make netlist-checks`` on the ECO netlists (scan shift, BIST)
      - scan and BIST PASS
+   * - hand-off views
+     - ``make handoff``, ``make handoff-check`` and ``make handoff-fault``
+     - VIEWS PASS, and the damaged copies fail

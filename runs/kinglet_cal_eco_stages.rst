@@ -160,3 +160,8 @@ and antenna on each layout. Both passes with their antenna rounds took 25
 minutes, against 38 for the electrical stage and rounds of d96102a. The
 second pass read +0.015 ns before its repair and +0.114 ns after it in its
 own estimate, and sign-off gave +0.104 ns once the changes were routed.
+
+The release run of 3e8a5bd, from a clean clone, repeated the ECO of the
+development runs exactly: 191 new or resized cells and 380 nets in the first
+pass, 32 and 64 in the second, six antenna rounds without a stall, 30
+minutes in all, and the same sign-off figures (``runs/release_1_0.rst``).

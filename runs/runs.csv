@@ -37,3 +37,4 @@ top-dev-incremental,kinglet_cal,eco,ed306f5,,,,,,,"electrical stage on the extra
 top-dev-watch,kinglet_cal,signoff,2dbcaa6,0.022,,0.055,,,,"bounds 0.26 pF and 2.1 ns (176 nets), stalled rounds routed again with the next seed (none stalled); sign-off of parasitics, corners, electrical, slack and antenna: 2 capacitance pins over (312.2 and 310.2 fF), antenna clean"
 lane-dev-a69c8e0,kcal_lane,signoff,a69c8e0,0.184,0,0.049,,0,270133,"lane built from the inputs of 71ab990 (equal at a69c8e0); signoff --release SIGNOFF PASS, 30 passed, figures equal those of d761486"
 top-dev-two-pass,kinglet_cal,signoff,a69c8e0,0.104,0,0.055,,0,192390,"second electrical pass (c60cbf3); signoff --release: 30 checks pass, record fails only against the recorded figures of ef729dd (setup 0.354, cell area 186950); IR VDD 0.81% and VSS 0.72%, 170.3 mW"
+release-1.0,both,signoff,3e8a5bd,0.104,0,0.055,,0,192390,"make signoff SIGNOFF_FLAGS=--release on a clean clone in 130 minutes: SIGNOFF PASS kcal_lane (30 checks, setup +0.184, hold +0.049) and kinglet_cal (31 checks, record included); every own check and fault case, the workload table and the hand-off check pass; figures equal the development runs of a69c8e0's layouts (runs/release_1_0.rst)"

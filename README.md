@@ -13,28 +13,28 @@ BIST, resets and clock gating.
 
 ![Routed top level with its four lanes](runs/kinglet_cal_route.png)
 
-**Status.** Both levels give SIGNOFF PASS on their final layouts. The lane
-passed `signoff run signoff/kcal_lane.toml --release` (30 checks) and the
-top `signoff run signoff/kinglet_cal.toml --record` (30 checks) in
-development runs on the layouts that commit a69c8e0 builds, and every own
-check and its fault case passes on them. The clean-checkout release run,
-`make signoff SIGNOFF_FLAGS=--release` of 3e8a5bd, which rebuilds both
-levels and must give the same layouts, was still running when this was
-written, so release 1.0 is not named yet. RTL freeze is at f39df42, and the
-one RTL change since (c1cf121) gives its failing test as the reason.
+**Status.** Release 1.0 is commit 3e8a5bd. `make signoff
+SIGNOFF_FLAGS=--release` on a clean clone of it rebuilt both levels from RTL
+to their ECO'd GDS in 130 minutes and gave SIGNOFF PASS at both levels under
+the release bars (lane 30 checks, top 31 checks, `record` included), and
+every own check, fault case, the three workloads' power and drop and the
+hand-off views passed in the same run (`runs/release_1_0.rst`). CI (`.ci/run`,
+`make test`) passed on a clean clone of 3e8a5bd in 494 s with an empty HOME.
+RTL freeze is at f39df42, and the one RTL change since (c1cf121) gives its
+failing test as the reason.
 
 ## Targets and results
 
-Both columns are the development sign-off runs of a69c8e0's layouts (lane
-`--release`, top `--record`), and the rows below the table name their own
-runs.
+Both columns are the sign-off runs of the release run of 3e8a5bd. Their
+figures equal those of the development runs of a69c8e0's layouts, which
+wrote `runs/signoff.csv`.
 
 | Target | Required | Lane | Top |
 |---|---|---|---|
 | Setup slack, slow corner, every mode | >= 0 | +0.184 ns | +0.104 ns |
 | Hold slack, fast corner, every mode | >= 0 | +0.049 ns | +0.055 ns |
 | Static IR drop at full load | 0.3% lane, 1.3% top (1.17% aimed) | 0.070% | 0.81% VDD, 0.72% VSS |
-| Combined drop at 1.25 times full load | 2% | 1.09% VDD, 0.97% VSS (`make power-workloads`) | |
+| Combined drop at 1.25 times full load | 2% | | 1.09% VDD, 0.97% VSS, lane and top added (`make power-workloads`) |
 | DRC (kit deck, no waiver), LVS | clean | clean | clean |
 | Electrical (slew, capacitance, fanout) | Liberty's and the SDC's limits | met | met, worst 284.1 fF of 300 and 1.798 ns of 2.507 |
 | Antennas | none | none | none |
@@ -46,7 +46,7 @@ runs.
 | Line and branch coverage | >= 90% | 100% and 98.1% | 100% and 99.2% |
 | Mutants caught, top bench alone (all, control) | 85%, 70% | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 |
 | Gate simulation from random starts | every run passes | 24 of 24 | 24 of 24 |
-| Idle and one-lane power against full load | 15% and 40% | 5.3% idle, 29.3% one-lane cells, 28.1% one-lane total (whole block, `make power-workloads`) | |
+| Idle and one-lane power against full load | 15% and 40% | | 5.3% idle, 29.3% one-lane cells, 28.1% one-lane total, whole block (`make power-workloads`) |
 | Cells (synthesized, placed) | | 14,392 and 16,613 | 6,308 and 11,159 |
 | Full-load power (typical corner) | | 36.85 mW | 170.3 mW with four lanes |
 
@@ -55,16 +55,20 @@ stage's clock gate (`u_datapath.g_stage_gate[0]`, 5.0 ns of input budget
 and six cells), and at the top `m_axis_tready` to the stream's skid
 register (4.2 ns of input budget and eight cells, 2.82 ns), with hold
 limited at the top by the core reset's removal at `u_core_reset.chain[1]`
-(`make worst-paths`). Flat timing with each lane by its netlist gives setup
-+0.022 ns and hold +0.008 ns in the worst mode, and the flat clock tree,
-the netlist checks (four-state reset, scan shift through all 15 chains,
-BIST, clock gating, SRAM selects, idle and one-lane power), TM2.bR on the
-GDS and the hand-off check pass on the same layouts.
+(`make worst-paths`, tables in `runs/release_1_0.rst`). Flat timing with
+each lane by its netlist gives setup +0.022 ns and hold +0.008 ns in the
+worst mode, and the flat clock tree, the netlist checks (four-state reset,
+scan shift through all 15 chains, BIST, clock gating, SRAM selects, idle and
+one-lane power), TM2.bR on the GDS and the hand-off check pass in the
+release run.
 
 ## Closed and open
 
 Closed since ef729dd:
 
+- Release 1.0 (3e8a5bd): the clean-checkout release run with SIGNOFF PASS
+  at both levels, every own check and the hand-off views
+  (`runs/release_1_0.rst`).
 - A state read that met a write-back of its word returned undefined data.
   Bench run `test=state_read` fails on the frozen RTL, the lane now waits for
   a cycle without a write-back, and the interface gives the outcome (design
@@ -90,9 +94,6 @@ Closed since ef729dd:
 
 Open:
 
-- Release 1.0 needs the clean-checkout run of one commit with `--release`
-  at both levels, the own checks and the hand-off views, recorded in
-  `runs/`.
 - Margins are thin in places: flat hold +0.008 ns (a reset removal path),
   flat setup +0.022 ns, and port-register skew 446 ps of 500 ps at the top.
 - The top's idle and one-lane drops count every lane at its full-load
@@ -100,6 +101,8 @@ Open:
   so they are upper bounds.
 - The lane's own drop and the top's drop are added at their worst points,
   and the chip grid between the pads and the taps is not simulated.
+- No router was run against the hand-off abstract, and no chip wire was
+  drawn to a tap.
 
 ## Hand-off views
 
