@@ -62,6 +62,34 @@ scan shift through all 15 chains, BIST, clock gating, SRAM selects, idle and
 one-lane power), TM2.bR on the GDS and the hand-off check pass in the
 release run.
 
+### Power and drop by workload
+
+From `make power-workloads` in the release run: sign-off's `power` and `ir`
+checks in mode `func` at the typical corner (1.2 V), on each level's final
+netlist with its extracted parasitics, with zero-delay activity from the
+bench run named (lane 0 at the lane level). Drops are static from ideal
+feeds. The top's runs count each lane at its full-load power, so its idle
+and one-lane drops are upper bounds, and the whole block is composed from
+the top's own cells and the lane runs of the same workload.
+
+| Workload (bench run) | Level | Total (mW) | Cells (mW) | SRAMs or lanes (mW) | VDD drop | VSS drop |
+|---|---|---|---|---|---|---|
+| Full load (`+test=workload +seed=1`) | lane | 36.85 | 17.98 | 18.87 | 0.070% | 0.059% |
+| | top | 170.32 | 22.93 | 147.39 | 0.806% | 0.718% |
+| | block | 170.32 | 94.84 | 75.48 | | |
+| Idle (`+test=idle +seed=2`) | lane | 0.474 | 0.473 | 0.001 | 0.010% | 0.012% |
+| | top | 150.56 | 3.17 | 147.39 | 0.521% | 0.453% |
+| | block | 5.07 | 5.06 | 0.003 | | |
+| One-lane load (`+test=one_lane +seed=1`) | lane | 38.50 | 18.33 | 20.17 | 0.072% | 0.060% |
+| | top | 155.40 | 8.01 | 147.39 | 0.579% | 0.486% |
+| | block | 47.94 | 27.76 | 20.18 | | |
+
+The combined lane and top drop at 1.25 times full-load power is 1.09% (VDD)
+and 0.97% (VSS) against 2%. Idle standard-cell power is 5.3% of full load
+(netlist check 5.4%, limit 15%), and one-lane load is 29.3% in cells and
+28.1% in total (netlist check 29.2% and 27.2%, limit 40%). Record:
+`runs/power.rst`.
+
 ## Closed and open
 
 Closed since ef729dd:
