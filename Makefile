@@ -20,6 +20,7 @@ all: bench
 -include tests/netlist/rules.mk
 -include flow/checks/rules.mk
 -include flow/handoff/rules.mk
+-include flow/eco1/rules.mk
 
 # Testbench on the RTL
 bench:
@@ -50,11 +51,12 @@ check-floorplan-fault: lane-place
 early-lane: lane-place
 	signoff run signoff/kcal_lane.toml --early $(LANE_PLACED) --out $(BUILD)/signoff/early_kcal_lane -j $(SIGNOFF_JOBS)
 
-# Continuous integration: RTL bench, mutants and coverage, the lane flow
+# Continuous integration: RTL bench, mutants and coverage, the bench of
+# release 1.1 on the patched RTL, the lane flow
 # through placement with its floorplan and constraint checks, and the top's
 # constraints on its synthesized netlist
 test:
-	$(MAKE) -k bench mutants coverage check-floorplan-lane check-floorplan-fault early-lane top-early
+	$(MAKE) -k bench mutants coverage eco1-bench check-floorplan-lane check-floorplan-fault early-lane top-early
 
 # Flat timing of the top with the four lanes, one mode and corner a session,
 # on the netlists and parasitics that each level's sign-off run extracted
@@ -116,12 +118,35 @@ signoff:
 	$(MAKE) lane-eco lane-views
 	@mkdir -p $(BUILD)/signoff
 	$(MAKE) -j2 signoff-lane top-eco
-	signoff run signoff/kinglet_cal.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/kinglet_cal -j $(SIGNOFF_JOBS) | tee $(BUILD)/signoff/kinglet_cal.log
+	$(MAKE) signoff-top
 	$(MAKE) -k flat-timing clock-tree clock-tree-fault netlist-checks netlist-faults top-tm2 top-tm2-gds top-tm2-gds-fault \
 	  check-floorplan-lane check-floorplan-fault worst-paths worst-paths-fault power-workloads power-table-fault \
 	  handoff-check handoff-fault top-ir-map
 	tail -n 1 $(BUILD)/signoff/kcal_lane.log | grep -q "^SIGNOFF PASS"
 	tail -n 1 $(BUILD)/signoff/kinglet_cal.log | grep -q "^SIGNOFF PASS"
+
+# Release 1.1 from a clean checkout: both levels of release 1.0 and its
+# sign-off, the ECO on the released top, sign-off of the ECO'd top, every own
+# check of release 1.1 and its hand-off views. It passes only on SIGNOFF PASS
+# of the lane, of release 1.0's top and of the ECO'd top.
+.PHONY: signoff-eco1 signoff-top signoff-top-eco1
+signoff-eco1:
+	$(MAKE) lane-eco lane-views eco1-source
+	@mkdir -p $(BUILD)/signoff
+	$(MAKE) -j2 signoff-lane top-eco1
+	$(MAKE) -j2 signoff-top signoff-top-eco1 SIGNOFF_JOBS=7
+	$(MAKE) -k eco1-checks
+	tail -n 1 $(BUILD)/signoff/kcal_lane.log | grep -q "^SIGNOFF PASS"
+	tail -n 1 $(BUILD)/signoff/kinglet_cal.log | grep -q "^SIGNOFF PASS"
+	tail -n 1 $(BUILD)/signoff/kinglet_cal-eco1.log | grep -q "^SIGNOFF PASS"
+
+signoff-top:
+	signoff run signoff/kinglet_cal.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/kinglet_cal -j $(SIGNOFF_JOBS) > $(BUILD)/signoff/kinglet_cal.log 2>&1 || true
+	cat $(BUILD)/signoff/kinglet_cal.log
+
+signoff-top-eco1: eco1-source
+	signoff run signoff/kinglet_cal_eco1.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/kinglet_cal-eco1 -j $(SIGNOFF_JOBS) > $(BUILD)/signoff/kinglet_cal-eco1.log 2>&1 || true
+	cat $(BUILD)/signoff/kinglet_cal-eco1.log
 
 # The lane's sign-off runs beside the top's ECO, which needs only the lane's
 # views, with fewer jobs so that both fit the machine's cores

@@ -99,19 +99,10 @@ foreach bterm [$block getBTerms] {
   puts "Top ECO: buffer on [$bterm getName]"
 }
 
-# Scale the final extraction to each corner's spread, 1.12 of the nominal
-# capacitance at the slow corner and 0.88 at the fast one, as sign-off does
-# with the kit's nominal rules. Extraction is not run here because it drops
-# the router's patches from the database that this session routes again.
-set handle [open [file rootname $start].spef]
-set nominal [read $handle]
-close $handle
-foreach {corner spread} {slow 1.12 fast 0.88} {
-  set handle [open $::env(RESULTS_DIR)/eco_$corner.spef w]
-  puts -nonewline $handle [regsub {\*C_UNIT 1 PF} $nominal "*C_UNIT $spread PF"]
-  close $handle
-}
-unset nominal
+# Scale the final extraction to each corner's spread. Extraction is not run
+# here because it drops the router's patches from the database that this
+# session routes again.
+eco_corner_spefs [file rootname $start].spef $::env(RESULTS_DIR)/eco
 
 # Delay the lanes' and the stream registers' clocks further where routing
 # moved them before their targets

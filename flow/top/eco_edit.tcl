@@ -95,3 +95,52 @@ proc eco_ready_nets {} {
   puts "Top ECO: $nets around [$ready_input getName] held from repair"
   return $nets
 }
+
+# Write a nominal extraction scaled to each corner's spread, 1.12 of the
+# nominal capacitance at the slow corner and 0.88 at the fast one, as
+# sign-off does with the kit's nominal rules, as PREFIX_slow.spef and
+# PREFIX_fast.spef
+proc eco_corner_spefs {nominal_file prefix} {
+  set handle [open $nominal_file]
+  set nominal [read $handle]
+  close $handle
+  foreach {corner spread} {slow 1.12 fast 0.88} {
+    set handle [open ${prefix}_$corner.spef w]
+    puts -nonewline $handle [regsub {\*C_UNIT 1 PF} $nominal "*C_UNIT $spread PF"]
+    close $handle
+  }
+}
+
+# Hold the instances and nets that a file lists (lines "inst NAME" and
+# "net NAME") from every repair, so that a later ECO changes only its own
+# cells and nets, and let them go again
+proc eco_hold {file} {
+  set block [ord::get_db_block]
+  set ::eco_held [dict create]
+  set handle [open $file]
+  while {[gets $handle line] >= 0} {
+    lassign $line kind name
+    set object [expr {$kind eq "inst" ? [$block findInst $name] : [$block findNet $name]}]
+    if {$object eq "NULL"} {
+      continue
+    }
+    $object setDoNotTouch 1
+    dict set ::eco_held $name $object
+  }
+  close $handle
+  puts "Top ECO: [dict size $::eco_held] instances and nets held"
+}
+
+proc eco_is_held {object} {
+  return [expr {[info exists ::eco_held] && [dict size $::eco_held] > 0 && [$object isDoNotTouch]}]
+}
+
+proc eco_release {} {
+  if {![info exists ::eco_held]} {
+    return
+  }
+  dict for {name object} $::eco_held {
+    $object setDoNotTouch 0
+  }
+  set ::eco_held [dict create]
+}

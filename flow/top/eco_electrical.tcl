@@ -15,16 +15,10 @@ source $::env(TOP_FLOW)/eco_edit.tcl
 # extraction. The timing ECO estimates the nets that it changes, which left
 # a buffer on a scan net with 0.74 pF of detoured wire and an output buffer
 # on 1.3 mm to its port.
-set handle [open $::env(RESULTS_DIR)/eco_pass_$pass.spef]
-set nominal [read $handle]
-close $handle
-foreach {corner spread} {slow 1.12 fast 0.88} {
-  set handle [open $::env(RESULTS_DIR)/eco_pass_${pass}_$corner.spef w]
-  puts -nonewline $handle [regsub {\*C_UNIT 1 PF} $nominal "*C_UNIT $spread PF"]
-  close $handle
+eco_corner_spefs $::env(RESULTS_DIR)/eco_pass_$pass.spef $::env(RESULTS_DIR)/eco_pass_$pass
+foreach corner {slow fast} {
   read_spef -corner $corner $::env(RESULTS_DIR)/eco_pass_${pass}_$corner.spef
 }
-unset nominal
 
 # The SDC counts the port budgets from a register's clock pin once the tree
 # is built; without this flag the first report timed the ports from the
@@ -52,6 +46,11 @@ foreach net [$block getNets] {
 }
 puts "Top ECO: non-default rule taken off $cleared nets"
 global_route -start_incremental
+
+# A later ECO holds every released cell and net that it did not change
+if {[info exists ::env(TOP_ECO_HELD)]} {
+  eco_hold $::env(TOP_ECO_HELD)
+}
 set ready_nets [eco_ready_nets]
 set_dont_touch [get_nets $ready_nets]
 puts "Top ECO: electrical stage before repair"
@@ -93,6 +92,9 @@ while {[gets $handle line] >= 0} {
 close $handle
 set halfway 0
 dict for {name net} $nets {
+  if {[eco_is_held [sta::sta_to_db_net $net]]} {
+    continue
+  }
   set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
   if {[llength $driver] != 1} {
     continue
@@ -136,6 +138,7 @@ set ::env(SKIP_BUFFER_REMOVAL) 1
 repair_timing_helper -setup
 repair_timing_helper -hold
 unset_dont_touch [get_nets $ready_nets]
+eco_release
 puts "Top ECO: electrical stage after repair"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3

@@ -31,7 +31,7 @@ TOP_CTS_INPUTS = flow/top/cts_post.tcl flow/top/lane_skew.tcl flow/top/stream_sk
 TOP_GRT_INPUTS = flow/top/grt_pre.tcl flow/top/supplies.tcl
 TOP_ROUTE_INPUTS = flow/top/supplies.tcl
 TOP_FINISH_INPUTS = flow/top/fill_post.tcl
-TOP_ECO_INPUTS = flow/top/eco.tcl flow/top/eco_edit.tcl flow/top/eco_extract.tcl flow/top/eco_electrical.tcl flow/top/eco_antennas.tcl flow/top/route_watch.sh flow/top/lane_skew.tcl flow/top/stream_skew.tcl
+TOP_ECO_INPUTS = flow/top/eco.tcl flow/top/eco_edit.tcl flow/top/eco_extract.tcl flow/top/eco_electrical.tcl flow/top/eco_antennas.tcl flow/top/eco_passes.sh flow/top/route_watch.sh flow/top/lane_skew.tcl flow/top/stream_skew.tcl
 
 # Rewrite a digest only when the content of its inputs changed, so that a
 # stage reruns on new content and never on a new date alone
@@ -77,41 +77,14 @@ TOP_ECO_RESULTS := $(TOP_WORK)/results/ihp-sg13g2/kinglet_cal/eco
 TOP_ORFS_ECO = $(subst FLOW_VARIANT=base,FLOW_VARIANT=eco,$(TOP_ORFS))
 
 # Two electrical passes, each on extracted routed wires and each followed by
-# antenna rounds in sessions of their own. A round whose router prints
-# nothing for this long is stopped and routed again from the same database
-# with the next seed.
+# antenna rounds in sessions of their own (eco_passes.sh). A round whose
+# router prints nothing for this long is routed again with the next seed.
 TOP_ROUTE_STALL ?= 900
 
 $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/finish.done $(TOP_STAMPS)/eco.digest
 	@mkdir -p $(TOP_ECO_RESULTS)
 	$(TOP_ORFS_ECO) run RUN_SCRIPT=flow/top/eco.tcl RUN_LOG_NAME_STEM=eco TOP_ECO_START=$(TOP_RESULTS)/6_final.odb
-	rm -f $(TOP_ECO_RESULTS)/6_1_fill.odb $(TOP_ECO_RESULTS)/6_eco_pass_*
-	input=$(TOP_ECO_RESULTS)/6_eco_routed.odb; \
-	for pass in 0 1; do \
-	  $(TOP_ORFS_ECO) run RUN_SCRIPT=flow/top/eco_extract.tcl RUN_LOG_NAME_STEM=eco_extract_$$pass \
-	    TOP_ECO_PASS=$$pass TOP_ECO_INPUT=$$input || exit 1; \
-	  $(TOP_ORFS_ECO) run RUN_SCRIPT=flow/top/eco_electrical.tcl RUN_LOG_NAME_STEM=eco_electrical_$$pass \
-	    TOP_ECO_PASS=$$pass TOP_ECO_INPUT=$$input || exit 1; \
-	  if [ $$pass -gt 0 ] && [ "$$(cat $(TOP_ECO_RESULTS)/6_eco_electrical_$$pass.touched)" = 0 ]; then \
-	    echo "Top ECO: electrical pass $$pass changed nothing"; break; \
-	  fi; \
-	  input=$(TOP_ECO_RESULTS)/6_eco_electrical_$$pass.odb; \
-	  for round in 0 1 2 3; do \
-	    seed=7; \
-	    until flow/top/route_watch.sh $(TOP_ROUTE_STALL) $(TOP_WORK)/eco_antennas_$${pass}_$$round.out \
-	      $(TOP_ORFS_ECO) run RUN_SCRIPT=flow/top/eco_antennas.tcl RUN_LOG_NAME_STEM=eco_antennas_$${pass}_$$round \
-	      TOP_ECO_PASS=$$pass TOP_ECO_ROUND=$$round TOP_ECO_ROUTE_INPUT=$$input TOP_ECO_SEED=$$seed; do \
-	      test $$? -eq 124 && test $$seed -lt 9 || exit 1; \
-	      seed=$$((seed + 1)); \
-	      echo "Top ECO: pass $$pass, antenna round $$round stalled, routed again with seed $$seed"; \
-	    done; \
-	    if [ -f $(TOP_ECO_RESULTS)/6_eco_pass_$$pass.odb ]; then break; fi; \
-	    input=$(TOP_ECO_RESULTS)/6_eco_pass_$${pass}_round_$$((round + 1)).odb; \
-	  done; \
-	  input=$(TOP_ECO_RESULTS)/6_eco_pass_$$pass.odb; \
-	  test -f $$input || exit 1; \
-	done; \
-	cp $$input $(TOP_ECO_RESULTS)/6_1_fill.odb
+	flow/top/eco_passes.sh $(TOP_ECO_RESULTS) $(TOP_WORK) $(TOP_ROUTE_STALL) $(TOP_ORFS_ECO)
 	cp $(TOP_ECO_RESULTS)/6_eco_routed.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc
 	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc
 	$(TOP_ORFS_ECO) do-6_report
