@@ -21,6 +21,7 @@ all: bench
 -include flow/checks/rules.mk
 -include flow/handoff/rules.mk
 -include flow/eco1/rules.mk
+-include flow/eco1/checks.mk
 
 # Testbench on the RTL
 bench:
@@ -57,59 +58,6 @@ early-lane: lane-place
 # constraints on its synthesized netlist
 test:
 	$(MAKE) -k bench mutants coverage eco1-bench check-floorplan-lane check-floorplan-fault early-lane top-early
-
-# Flat timing of the top with the four lanes, one mode and corner a session,
-# on the netlists and parasitics that each level's sign-off run extracted
-FLAT_CORNERS = slow:slow_1p08V_125C fast:fast_1p32V_m40C
-
-flat-timing:
-	@mkdir -p $(BUILD)/checks
-	status=0; \
-	for mode in func shift mbist; do \
-	  for pair in $(FLAT_CORNERS); do \
-	    corner=$${pair%%:*}; name=$${pair#*:}; \
-	    MODE=$$mode CORNER=$$corner \
-	      TOP_NETLIST=$(BUILD)/signoff/kinglet_cal/layout/final.v TOP_SPEF=$(BUILD)/signoff/kinglet_cal/parasitics/$$name.spef \
-	      LANE_NETLIST=$(BUILD)/signoff/kcal_lane/layout/final.v LANE_SPEF=$(BUILD)/signoff/kcal_lane/parasitics/$$name.spef \
-	      sta -no_init -exit flow/checks/flat_timing.tcl > $(BUILD)/checks/flat_$${mode}_$$corner.log 2>&1 || status=1; \
-	    grep -h "^flat \|^FLAT" $(BUILD)/checks/flat_$${mode}_$$corner.log || status=1; \
-	  done; \
-	done; \
-	exit $$status
-
-# Clock tree of the flat design in mode func, one corner a session, on the
-# same netlists and parasitics as flat timing
-CLOCK_TREE_INPUTS = TOP_NETLIST=$(BUILD)/signoff/kinglet_cal/layout/final.v \
-	LANE_NETLIST=$(BUILD)/signoff/kcal_lane/layout/final.v
-
-clock-tree:
-	@mkdir -p $(BUILD)/checks
-	status=0; \
-	for pair in $(FLAT_CORNERS); do \
-	  corner=$${pair%%:*}; name=$${pair#*:}; \
-	  log=$(BUILD)/checks/clock_tree_func_$$corner.log; \
-	  MODE=func CORNER=$$corner $(CLOCK_TREE_INPUTS) \
-	    TOP_SPEF=$(BUILD)/signoff/kinglet_cal/parasitics/$$name.spef \
-	    LANE_SPEF=$(BUILD)/signoff/kcal_lane/parasitics/$$name.spef \
-	    sta -no_init -exit flow/checks/clock_tree.tcl > $$log 2>&1 || status=1; \
-	  grep -h "^insertion \|^port .* all \|^port .* worst\|^boundary \|^sram worst\|^FAIL\|^CLOCK TREE" $$log; \
-	  grep -q "^CLOCK TREE PASS" $$log || status=1; \
-	done; \
-	exit $$status
-
-# One SRAM clock delayed by 1 ns at the slow corner, which the SRAM check
-# must catch
-clock-tree-fault:
-	@mkdir -p $(BUILD)/checks
-	log=$(BUILD)/checks/clock_tree_fault.log; \
-	if CLOCK_TREE_FAULT=sram_late MODE=func CORNER=slow $(CLOCK_TREE_INPUTS) \
-	    TOP_SPEF=$(BUILD)/signoff/kinglet_cal/parasitics/slow_1p08V_125C.spef \
-	    LANE_SPEF=$(BUILD)/signoff/kcal_lane/parasitics/slow_1p08V_125C.spef \
-	    sta -no_init -exit flow/checks/clock_tree.tcl > $$log 2>&1; then \
-	  echo "clock-tree-fault: the delayed SRAM clock passed"; exit 1; \
-	fi; \
-	grep -h "^fault\|^FAIL sram\|^CLOCK TREE" $$log; \
-	grep -q "^FAIL sram u_lane0/u_memory.u_gain.u_macro/A_CLK " $$log && grep -q "^CLOCK TREE FAIL" $$log
 
 # Every level from a clean checkout to GDS, ECOs included, then sign-off, the
 # project's own checks of what sign-off does not measure, the power of the

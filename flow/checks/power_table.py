@@ -100,18 +100,24 @@ def read_netlist_power(path):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--signoff", required=True)
+    parser.add_argument("--lane-runs", required=True)
+    parser.add_argument("--top-runs", required=True)
+    parser.add_argument("--top-name", default="kinglet_cal")
+    parser.add_argument("--top-database", default="")
     parser.add_argument("--netlist-power", required=True)
     parser.add_argument("--lane-design", default="designs/kcal_lane.json")
     parser.add_argument("--out", required=True)
     options = parser.parse_args()
+    stems = {"kcal_lane": options.lane_runs, "kinglet_cal": options.top_runs}
+    names = {"kcal_lane": "kcal_lane", "kinglet_cal": options.top_name}
+    width = max(len(name) for name in names.values()) + 1
 
     # Read every run and the netlist check
     try:
         runs = {}
         for level in LEVELS:
             for workload in WORKLOADS:
-                path = f"{options.signoff}/power_{level}_{workload}/report.json"
+                path = f"{stems[level]}_{workload}/report.json"
                 print(f"power table: reading {path}")
                 runs[level, workload] = read_run(path)
         print(f"power table: reading {options.netlist_power}")
@@ -119,7 +125,7 @@ def main():
         with open(options.lane_design) as stream:
             instance = json.load(stream)["bench"]["instance"]
         measured_lane = int(need(r"u_lane(\d)$", instance, options.lane_design).group(1))
-        log = f"{options.signoff}/power_kcal_lane_one_lane/activity/run.log"
+        log = f"{options.lane_runs}_one_lane/activity/run.log"
         with open(log) as stream:
             active_lane = int(need(r"loading lane (\d)", stream.read(), log).group(1))
     except (Missing, OSError, ValueError, KeyError) as error:
@@ -134,17 +140,22 @@ def main():
 
     # Tabulate power and drop per level and workload
     out.append("Power and static drop per level and workload (mW, mV, % of the supply)")
-    out.append(f"{'level':<12}{'workload':<10}{'total':>9}{'cells':>9}{'macros':>9}"
+    out.append(f"{'level':<{width}}{'workload':<10}{'total':>9}{'cells':>9}{'macros':>9}"
                f"{'VDD mV':>9}{'VDD %':>9}{'VSS mV':>9}{'VSS %':>9}{'limit %':>9}  checks")
     for level in LEVELS:
         for workload in WORKLOADS:
             run = runs[level, workload]
             status = ", ".join(f"{name} {value}" for name, value in run["status"].items())
-            out.append(f"{level:<12}{workload:<10}{run['total']:>9.3f}{run['cells']:>9.3f}{run['macro']:>9.3f}"
+            out.append(f"{names[level]:<{width}}{workload:<10}{run['total']:>9.3f}{run['cells']:>9.3f}{run['macro']:>9.3f}"
                        f"{run['VDD']['mv']:>9.3f}{run['VDD']['pct']:>9.4f}{run['VSS']['mv']:>9.3f}"
                        f"{run['VSS']['pct']:>9.4f}{run['VDD']['limit']:>9.2f}  {status}")
             if any(value != "pass" for value in run["status"].values()):
-                failures.append(f"{level} {workload}: {status}")
+                failures.append(f"{names[level]} {workload}: {status}")
+    if options.top_database:
+        for workload in WORKLOADS:
+            database = top[workload]["database"]
+            if database != options.top_database:
+                failures.append(f"{names['kinglet_cal']} {workload}: run on {database}, not {options.top_database}")
     out.append("Macros are the three SRAMs in the lane and the four lanes at the top.")
     out.append("")
 
@@ -216,7 +227,7 @@ def main():
         for workload in WORKLOADS:
             run = runs[level, workload]
             counted = f", lanes counted at {run['lane_counted']} mW each" if run["lane_counted"] is not None else ""
-            out.append(f"{level} {workload}: run {run['run']}, window {run['window']}, mode {run['mode']}, "
+            out.append(f"{names[level]} {workload}: run {run['run']}, window {run['window']}, mode {run['mode']}, "
                        f"corner {run['corner']}, database {run['database']} (sha256 {run['database_sha']}){counted}")
 
     verdict = "POWER TABLE PASS" if not failures else "POWER TABLE FAIL"

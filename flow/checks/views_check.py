@@ -22,7 +22,6 @@ LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMet
 # Supply taps: the sign-off configuration's power sources, which the IR run
 # fed. Each must lie on a TopMetal2 wire of its net that reaches the die
 # edge, so that the chip grid can join it without crossing the other net.
-TAP_CONFIG = "signoff/kinglet_cal.toml"
 TAP_TOLERANCE_UM = 0.05
 
 # The model holds each setup and hold margin as the number that the timer
@@ -267,6 +266,7 @@ def main():
     parser.add_argument("--views", required=True)
     parser.add_argument("--interface", required=True)
     parser.add_argument("--odb", required=True)
+    parser.add_argument("--power-config", default="signoff/kinglet_cal.toml")
     parser.add_argument("--lane-views", required=True)
     parser.add_argument("--platform", required=True)
     parser.add_argument("--work", required=True)
@@ -387,11 +387,11 @@ def main():
     item(die is not None and all(abs(a - b) < 1e-3 for a, b in zip(macro["size"], die)), "lef size",
          f"{width} x {height} um against the layout's {die[0] if die else '?'} x {die[1] if die else '?'} um")
     try:
-        with open(TAP_CONFIG, "rb") as stream:
+        with open(arguments.power_config, "rb") as stream:
             sources = tomllib.load(stream)["power"]["sources"]
     except (OSError, KeyError, tomllib.TOMLDecodeError) as error:
         sources = {}
-        item(False, "taps", f"no power sources in {TAP_CONFIG}: {error}")
+        item(False, "taps", f"no power sources in {arguments.power_config}: {error}")
     for net, use in (("VDD", "POWER"), ("VSS", "GROUND")):
         pin = pins.get(net)
         if pin is None or die is None or net not in sources:

@@ -266,4 +266,41 @@ set difference [expr {abs(1e3 * ($worst - $signoff_slack))}]
 set end [lindex $ends 0]
 puts [format "summary %s %s %s %+.4f %+.4f %.2f %s -> %s (%s)" $level $mode $check $worst $signoff_slack $difference \
   [name [get_property $end startpoint]] [name [$end pin]] [limit $end $side]]
+
+# Report the paths of each named group
+# WORST_GROUPS lists entries name:from:pattern or name:to:pattern, where the
+# pattern matches ports or pins. The groups come after the summary because a
+# new path search frees the path ends found before it.
+set out [open $::env(OUT) a]
+set groups [expr {[info exists ::env(WORST_GROUPS)] ? $::env(WORST_GROUPS) : ""}]
+foreach group $groups {
+  lassign [split $group :] label direction pattern
+  if {$direction ni {from to} || $pattern eq ""} { fail "cannot read the path group '$group'" }
+  set objects [get_ports -quiet $pattern]
+  if {![llength $objects]} { set objects [get_pins -quiet $pattern] }
+  if {![llength $objects]} { fail "path group $label: no port or pin matches $pattern" }
+  set group_ends [lsort -command by_slack [sta::find_timing_paths -$direction $objects -path_delay $side \
+    -group_path_count 100000 -endpoint_path_count 1]]
+  set what "$direction $pattern ([llength $objects] [expr {[llength $objects] == 1 ? "object" : "objects"}])"
+  if {![llength $group_ends]} {
+    puts $out [format "\n== %s %s %s %s: no constrained path" $mode $corner_name $check $what]
+    puts "group $label $mode $check none 0"
+    continue
+  }
+  set group_worst [ns [[lindex $group_ends 0] slack]]
+  set negative [llength [lmap end $group_ends { if {[$end slack] < 0} { set end } else continue }]]
+  puts $out [format "\n== %s %s %s %s: worst %.6f ns, %d endpoints, %d below zero" $mode $corner_name $check $what \
+    $group_worst [llength $group_ends] $negative]
+  puts $out [format "%-10s %-10s %-60s %-60s %s" "slack (ns)" check start end limit]
+  foreach end [lrange $group_ends 0 4] {
+    set line [format "%+10.4f %-10s %-60s %-60s %s" [ns [$end slack]] [$end check_role] \
+      [name [get_property $end startpoint]] [name [$end pin]] [limit $end $side]]
+    puts $out $line
+    puts "worst paths: $label $line"
+  }
+  set end [lindex $group_ends 0]
+  puts [format "group %s %s %s %+.4f %d %s -> %s" $label $mode $check $group_worst [llength $group_ends] \
+    [name [get_property $end startpoint]] [name [$end pin]]]
+}
+close $out
 puts "WORST PATHS PASS $level $mode $corner"

@@ -6,9 +6,15 @@ HANDOFF_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES := func shift mbist
 
-# Signed-off databases and the lane views that the top was built on
+# Signed-off databases and layouts, their sign-off runs, the configuration
+# that gives the supply taps, and the lane views that the top was built on
 HANDOFF_LANE_ODB = $(LANE_ECO_RESULTS)/6_final.odb
 HANDOFF_TOP_ODB = $(TOP_ECO_RESULTS)/6_final.odb
+HANDOFF_LANE_GDS = $(LANE_ECO_RESULTS)/6_final.gds
+HANDOFF_TOP_GDS = $(TOP_ECO_RESULTS)/6_final.gds
+HANDOFF_LANE_SIGNOFF = $(BUILD)/signoff/kcal_lane
+HANDOFF_TOP_SIGNOFF = $(BUILD)/signoff/kinglet_cal
+HANDOFF_TOP_CONFIG = signoff/kinglet_cal.toml
 HANDOFF_LANE_VIEWS = $(TOP_LANE_VIEWS)
 
 HANDOFF_VIEWS = $(HANDOFF)/kcal_lane.gds $(HANDOFF)/kinglet_cal.gds \
@@ -22,11 +28,11 @@ HANDOFF_VIEWS = $(HANDOFF)/kcal_lane.gds $(HANDOFF)/kinglet_cal.gds \
 handoff: $(HANDOFF)/manifest.txt
 
 # Layouts
-$(HANDOFF)/kcal_lane.gds: $(LANE_ECO_RESULTS)/6_final.gds
+$(HANDOFF)/kcal_lane.gds: $(HANDOFF_LANE_GDS)
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF)/kinglet_cal.gds: $(TOP_ECO_RESULTS)/6_final.gds
+$(HANDOFF)/kinglet_cal.gds: $(HANDOFF_TOP_GDS)
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -50,14 +56,14 @@ $(HANDOFF)/kinglet_cal.v $(HANDOFF)/kinglet_cal.pg.v &: $(HANDOFF_TOP_ODB) flow/
 HANDOFF_SPEF = HANDOFF_RCX_RULES=$(HANDOFF_PLATFORM)/rcx_patterns.rules python3 flow/handoff/parasitics.py
 
 $(HANDOFF)/kcal_lane_%.spef: $(HANDOFF_LANE_ODB) flow/handoff/parasitics.py flow/handoff/extract.tcl \
-    $(wildcard $(BUILD)/signoff/kcal_lane/report.json)
+    $(wildcard $(HANDOFF_LANE_SIGNOFF)/report.json)
 	@mkdir -p $(HANDOFF_WORK)
-	$(HANDOFF_SPEF) kcal_lane $* $< $(BUILD)/signoff/kcal_lane $@ $(HANDOFF_WORK)/kcal_lane_$*.source
+	$(HANDOFF_SPEF) kcal_lane $* $< $(HANDOFF_LANE_SIGNOFF) $@ $(HANDOFF_WORK)/kcal_lane_$*.source
 
 $(HANDOFF)/kinglet_cal_%.spef: $(HANDOFF_TOP_ODB) flow/handoff/parasitics.py flow/handoff/extract.tcl \
-    $(wildcard $(BUILD)/signoff/kinglet_cal/report.json)
+    $(wildcard $(HANDOFF_TOP_SIGNOFF)/report.json)
 	@mkdir -p $(HANDOFF_WORK)
-	$(HANDOFF_SPEF) kinglet_cal $* $< $(BUILD)/signoff/kinglet_cal $@ $(HANDOFF_WORK)/kinglet_cal_$*.source
+	$(HANDOFF_SPEF) kinglet_cal $* $< $(HANDOFF_TOP_SIGNOFF) $@ $(HANDOFF_WORK)/kinglet_cal_$*.source
 
 # Constraints of each mode and corner, and those of the timing models
 HANDOFF_SDC_INPUTS = $(HANDOFF)/kinglet_cal.v $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/kinglet_cal_$(corner).spef \
@@ -88,9 +94,9 @@ $(HANDOFF)/kinglet_cal_mbist_%.sdc: $(HANDOFF_SDC_INPUTS)
 	grep "^handoff sdc" $(HANDOFF_WORK)/sdc_mbist_$*.log
 
 # Abstracts: the top's with its supply taps as pins, and the lane's own
-$(HANDOFF)/kinglet_cal.lef: $(HANDOFF_TOP_ODB) signoff/kinglet_cal.toml flow/handoff/abstract.tcl
+$(HANDOFF)/kinglet_cal.lef: $(HANDOFF_TOP_ODB) $(HANDOFF_TOP_CONFIG) flow/handoff/abstract.tcl
 	@mkdir -p $(HANDOFF_WORK)
-	HANDOFF_ODB=$< HANDOFF_POWER_CONFIG=signoff/kinglet_cal.toml HANDOFF_LEF=$@ \
+	HANDOFF_ODB=$< HANDOFF_POWER_CONFIG=$(HANDOFF_TOP_CONFIG) HANDOFF_LEF=$@ \
 	  openroad -exit -no_init flow/handoff/abstract.tcl > $(HANDOFF_WORK)/abstract.log 2>&1 \
 	  || { tail -n 20 $(HANDOFF_WORK)/abstract.log; exit 1; }
 	grep "^handoff abstract" $(HANDOFF_WORK)/abstract.log
@@ -125,7 +131,8 @@ $(HANDOFF)/manifest.txt: $(HANDOFF_VIEWS)
 # Check the top's abstract, models and constraints against its netlist,
 # layout and interface
 HANDOFF_CHECK = python3 flow/checks/views_check.py --handoff $(HANDOFF) --interface doc/interface.rst \
-  --odb $(HANDOFF_TOP_ODB) --lane-views $(HANDOFF_LANE_VIEWS) --platform $(HANDOFF_PLATFORM)
+  --odb $(HANDOFF_TOP_ODB) --power-config $(HANDOFF_TOP_CONFIG) --lane-views $(HANDOFF_LANE_VIEWS) \
+  --platform $(HANDOFF_PLATFORM)
 
 handoff-check: handoff $(HANDOFF_MODEL_SDCS)
 	$(HANDOFF_CHECK) --views $(HANDOFF) --work $(HANDOFF_WORK)/check

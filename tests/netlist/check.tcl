@@ -19,6 +19,8 @@ array set option {
   -lane-spef ""
   -top-spef ""
   -cycles 400
+  -chain-lengths ""
+  -package rtl/kcal_pkg.sv
 }
 foreach {name value} $argv {
   if {![info exists option($name)]} {
@@ -154,6 +156,13 @@ if {$out eq ""} {
 file mkdir $out
 set tag [file tail $out]
 say "netlists [join $netlists {, }]"
+if {![file readable $option(-package)]} {
+  lappend broken "package '$option(-package)' does not exist"
+  finish
+}
+if {$option(-chain-lengths) ne ""} {
+  say "chain lengths expected: $option(-chain-lengths)"
+}
 
 # Plant a deliberate fault in a copy of the level's netlist or of the lane
 # netlist under the top
@@ -198,6 +207,7 @@ set env(CHECK_DESIGN) $level
 set env(CHECK_NETLISTS) [lreverse $netlists]
 set env(CHECK_PROBES) $out/probes.svh
 set env(CHECK_REQUIRE) $require
+set env(CHECK_CHAIN_LENGTHS) $option(-chain-lengths)
 run trace [list sta -no_init -exit tests/netlist/trace.tcl] {^(trace|chain|gating): }
 judge trace trace "netlist trace [expr {$require eq "" ? "" : "($require)"}]"
 if {[llength $broken] || ($require eq "" && [llength $failures])} finish
@@ -214,7 +224,7 @@ set bench [dict get {
   power,kinglet_cal kinglet_cal_workload_tb
 } $check,$level]
 set compile [list iverilog -g2012 -DFUNCTIONAL -I tests/netlist -I $out -o $out/$bench.vvp -s $bench \
-  rtl/kcal_pkg.sv tests/netlist/$bench.sv {*}$netlists {*}$models]
+  $option(-package) tests/netlist/$bench.sv {*}$netlists {*}$models]
 if {![run compile $compile {(error|Error|ERROR)}]} {
   lappend broken "testbench build"
   finish

@@ -8,10 +8,13 @@ module kinglet_cal_bist_tb;
 
   localparam int OPERATIONS = 2 * 10 * 512;
   localparam int TIMEOUT_CYCLES = OPERATIONS + 1000;
+  localparam logic [15:0] ADDR_ID = 16'h0000;
   localparam logic [15:0] ADDR_BIST = 16'h0009;
 
   logic [11:0] expected_fail_bits = '0;
   logic [31:0] bist_register;
+  logic [31:0] expected_id;
+  logic [31:0] id_register;
   bit timed_out;
   int cycles = 0;
   int failures = 0;
@@ -19,6 +22,12 @@ module kinglet_cal_bist_tb;
   initial begin
     if ($value$plusargs("expect_fail=%h", expected_fail_bits)) begin
       $display("bist: expecting fail bits %03h from a faulty macro model", expected_fail_bits);
+    end
+    if ($value$plusargs("expect_id=%h", expected_id)) begin
+      $display("bist: expecting ID %08h", expected_id);
+    end else begin
+      $display("bist: FAIL, no +expect_id=<hex> given");
+      failures++;
     end
     mbist_en = 1'b1;
     $display("bist: kinglet_cal, mode mbist, every flop and table word starts unknown");
@@ -52,6 +61,18 @@ module kinglet_cal_bist_tb;
         $display("bist: FAIL, expected fail bits %03h, done 1, fail %b", expected_fail_bits, expected_fail_bits != 0);
         failures++;
       end
+    end
+
+    // Read the identification of the release
+    register_access(1'b0, ADDR_ID, '0, id_register, timed_out);
+    if (timed_out) begin
+      $display("bist: FAIL, no acknowledge for the ID register");
+      failures++;
+    end else if (id_register !== expected_id) begin
+      $display("bist: FAIL, ID register reads %08h, expected %08h", id_register, expected_id);
+      failures++;
+    end else begin
+      $display("bist: ID register %08h", id_register);
     end
 
     // Hold the result for a while

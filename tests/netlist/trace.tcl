@@ -295,6 +295,28 @@ if {[llength $scan_flops] < [llength $flops]} {
   lappend failures "[expr {[llength $flops] - [llength $scan_flops]}] flops have no scan input"
 }
 
+# Compare each chain with its length in the specification
+set expected [expr {[info exists ::env(CHECK_CHAIN_LENGTHS)] ? $::env(CHECK_CHAIN_LENGTHS) : ""}]
+if {[llength $expected]} {
+  set wrong 0
+  if {[llength $expected] != [llength $chain_ports]} {
+    lappend failures "[llength $chain_ports] chains traced, [llength $expected] expected"
+    incr wrong
+  }
+  set chain 0
+  foreach length $expected {
+    if {[dict exists $chain_lengths $chain] && [dict get $chain_lengths $chain] != $length} {
+      puts [format "chain: %2d has %d flops, %d expected" $chain [dict get $chain_lengths $chain] $length]
+      lappend failures "chain $chain has [dict get $chain_lengths $chain] flops, $length expected"
+      incr wrong
+    }
+    incr chain
+  }
+  if {!$wrong} {
+    puts "chain: every length as expected ([join $expected { }])"
+  }
+}
+
 # Pick one flop pin on each distinct reset net
 set reset_probes {}
 foreach flop $flops {
