@@ -64,6 +64,10 @@ proc bit_name {bus bit} {
   return "$bus\\\[$bit\\\]"
 }
 
+proc loads_of_all {net} {
+  return [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+}
+
 proc find_register {bus bit} {
   set prefix [bit_name $bus $bit]
   set found {}
@@ -87,6 +91,64 @@ proc place_at {inst xy} {
   lassign $xy x y
   $inst setLocation [expr {int($x)}] [expr {int($y)}]
   $inst setPlacementStatus PLACED
+}
+
+# Room for new cells in bins of 20 um: a share of the row area that no
+# released cell takes. Packed into the free sites of one spot, the first
+# edit put up to 22 new cells into 400 um2 of the register file, and that
+# spot held the router for over ten minutes an iteration.
+set bin_size [expr {20 * $dbu}]
+set new_cell_share 0.3
+set room [dict create]
+proc add_area {box sign} {
+  global bin_size room
+  for {set bx [expr {[$box xMin] / $bin_size}]} {$bx <= ([$box xMax] - 1) / $bin_size} {incr bx} {
+    for {set by [expr {[$box yMin] / $bin_size}]} {$by <= ([$box yMax] - 1) / $bin_size} {incr by} {
+      set x0 [expr {max([$box xMin], $bx * $bin_size)}]
+      set x1 [expr {min([$box xMax], ($bx + 1) * $bin_size)}]
+      set y0 [expr {max([$box yMin], $by * $bin_size)}]
+      set y1 [expr {min([$box yMax], ($by + 1) * $bin_size)}]
+      if {$x1 > $x0 && $y1 > $y0} {
+        set key "$bx $by"
+        set area [expr {$sign * double($x1 - $x0) * ($y1 - $y0)}]
+        dict set room $key [expr {[dict exists $room $key] ? [dict get $room $key] + $area : $area}]
+      }
+    }
+  }
+}
+foreach row [$block getRows] {
+  add_area [$row getBBox] 1
+}
+foreach inst [$block getInsts] {
+  if {[$inst isPlaced]} {
+    add_area [$inst getBBox] -1
+  }
+}
+dict for {key free} $room {
+  dict set room $key [expr {max(0.0, $free) * $new_cell_share}]
+}
+
+# Place a new cell at the nearest bin that still has room for it
+proc place_near {inst xy} {
+  global bin_size room
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight]}]
+  lassign $xy x y
+  set cx [expr {int($x) / $bin_size}]
+  set cy [expr {int($y) / $bin_size}]
+  for {set ring 0} {$ring < 60} {incr ring} {
+    for {set dx -$ring} {$dx <= $ring} {incr dx} {
+      foreach dy [lsort -unique [list [expr {$ring - abs($dx)}] [expr {abs($dx) - $ring}]]] {
+        set key "[expr {$cx + $dx}] [expr {$cy + $dy}]"
+        if {[dict exists $room $key] && [dict get $room $key] >= $area} {
+          dict set room $key [expr {[dict get $room $key] - $area}]
+          place_at $inst [list [expr {($cx + $dx) * $bin_size + $bin_size / 2}] [expr {($cy + $dy) * $bin_size + $bin_size / 2}]]
+          return
+        }
+      }
+    }
+  }
+  error "eco1: no room for [$inst getName] near $xy"
 }
 
 proc centroid {insts} {
@@ -155,9 +217,31 @@ proc tree_root {net} {
   }
 }
 
+# Half the perimeter of a net's pins
+proc net_span {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [inst_xy [$iterm getInst]] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend xs [$box xMin]
+    lappend ys [$box yMin]
+  }
+  if {[llength $xs] == 0} {
+    return 0
+  }
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
 # The copy of a signal nearest to a place that has room for more loads.
-# Copies are listed before any new load joins them, so that a new buffer is
-# never fed from another new buffer.
+# Every released net that takes a new load is routed again as a whole, so
+# the cost of a copy is its distance from the place plus its own span, which
+# favours short leaf nets over trunks. Copies are listed before any new load
+# joins them, so that a new buffer is never fed from another new buffer.
 proc nearest_copy {root xy min_depth spare {polarity 0} {copies ""}} {
   if {$copies eq ""} {
     set copies [signal_copies $root]
@@ -169,11 +253,17 @@ proc nearest_copy {root xy min_depth spare {polarity 0} {copies ""}} {
     if {$depth < $min_depth || $inverted != $polarity || [llength [loads_of $net]] + $spare > 8} {
       continue
     }
-    set driver [driver_of $net]
-    if {$driver eq ""} {
+    set d ""
+    foreach iterm [$net getITerms] {
+      set to_pin [distance $xy [inst_xy [$iterm getInst]]]
+      if {$d eq "" || $to_pin < $d} {
+        set d $to_pin
+      }
+    }
+    if {$d eq ""} {
       continue
     }
-    set d [distance $xy [inst_xy [$driver getInst]]]
+    set d [expr {$d + [net_span $net]}]
     if {$best eq "" || $d < $best_distance} {
       set best $net
       set best_distance $d
@@ -212,7 +302,7 @@ proc feed_pins {root pins min_depth name {clock 0}} {
     foreach pin $members {
       $pin connect $net
     }
-    place_at $buffer $xy
+    place_near $buffer $xy
     [$buffer findITerm A] connect $source
     lappend buffers $buffer
   }
@@ -289,7 +379,7 @@ if {$ready_inverted} {
   [$transfer_gate findITerm X] connect $transfer_d
 }
 foreach inst [list $transfer $valid_last $transfer_gate] {
-  place_at $inst $transfer_xy
+  place_near $inst $transfer_xy
 }
 
 # Burst counter, copied from the patched synthesis: its registers and clock
@@ -423,7 +513,7 @@ dict for {name inst} $copied {
 puts "eco1: [dict size $copied] cells copied for the burst counter: $kinds"
 
 dict for {name inst} $copied {
-  place_at $inst $counter_xy
+  place_near $inst $counter_xy
 }
 
 # Read multiplexer: one term for each of core_rdata bits 15:0 in the
@@ -539,11 +629,12 @@ proc address_values {values address} {
 }
 
 # Address decodes of ID (0x0000) and BURST_COUNT (0x000a)
-set address {}
+set address_registers {}
 for {set bit 0} {$bit < 15} {incr bit} {
-  lappend address [[[find_register u_control.table_addr $bit] findITerm Q] getNet]
+  lappend address_registers [find_register u_control.table_addr $bit]
 }
-set decode_xy [centroid [lmap net $address {[driver_of $net] getInst}]]
+set decode_xy [centroid $address_registers]
+set address [lmap register $address_registers {nearest_copy [[$register findITerm Q] getNet] $decode_xy 0 1}]
 
 proc gate {master_name name inputs {xy ""}} {
   set inst [new_inst $master_name "$::eco1_prefix$name"]
@@ -557,7 +648,7 @@ proc gate {master_name name inputs {xy ""}} {
     }
   }
   if {$xy ne ""} {
-    place_at $inst $xy
+    place_near $inst $xy
   }
   return $net
 }
@@ -722,7 +813,7 @@ foreach name $counter_registers {
   }
 }
 set root [new_inst sg13g2_buf_8 ${eco1_prefix}clkbuf_burst_counter]
-place_at $root [inst_xy $counter_gate]
+place_near $root [inst_xy $counter_gate]
 [$root findITerm A] connect $gated_clock
 set root_net [new_net ${eco1_prefix}clknet_burst_counter]
 $root_net setSigType CLOCK
@@ -773,6 +864,16 @@ foreach inst $order {
 }
 [$out_buffer findITerm A] disconnect
 [$out_buffer findITerm A] connect $previous
+
+# The antenna diodes of the output buffer's input go with it
+foreach iterm [loads_of_all $chain_end] {
+  set diode [$iterm getInst]
+  if {[[$diode getMaster] getName] eq "sg13g2_antennanp" && [distance [inst_xy $diode] [inst_xy $out_buffer]] < 20 * $dbu} {
+    $iterm disconnect
+    $iterm connect $previous
+    puts "eco1: diode [$diode getName] moved with the chain's output buffer"
+  }
+}
 puts "eco1: chain $chain takes [llength $order] flops, ends at [[lindex $order end] getName]"
 
 puts "eco1: [eco_legalize] new cells legalized with their buffers"

@@ -36,9 +36,15 @@ TOP_ORFS_ECO1 = $(subst FLOW_VARIANT=base,FLOW_VARIANT=eco1,$(TOP_ORFS))
 ECO1_RTL = $(subst rtl/,$(ECO1_SRC)/rtl/,$(TOP_RTL_FILES))
 TOP_RTL_FILES = rtl/kcal_pkg.sv rtl/kinglet_cal.sv $(sort $(wildcard rtl/kcal_top_*.sv)) \
   rtl/kcal_clock_gate.sv rtl/kcal_sync.sv rtl/kcal_reset_sync.sv
-ECO1_SYNTH_INPUTS = $(TOP_SYNTH_INPUTS) $(ECO1_PATCHES)
+# Synthesis follows the content of the patched RTL, so a change of the
+# bench or model patch leaves it alone
+ECO1_SYNTH_INPUTS = $(TOP_SYNTH_INPUTS) $(ECO1_RTL)
 
-$(ECO1_STAMPS)/synth.done: $(ECO1_STAMPS)/source.done $(ECO1_STAMPS)/synth.digest
+$(ECO1_STAMPS)/synth.digest: FORCE | $(ECO1_STAMPS)/source.done
+	@sha256sum $(ECO1_SYNTH_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO1_STAMPS)/synth.done: $(ECO1_STAMPS)/synth.digest
 	$(TOP_ORFS_ECO1) clean_synth
 	$(TOP_ORFS_ECO1) synth VERILOG_FILES="$(ECO1_RTL)"
 	@touch $@

@@ -116,7 +116,7 @@ proc eco_corner_spefs {nominal_file prefix} {
 # cells and nets, and let them go again
 proc eco_hold {file} {
   set block [ord::get_db_block]
-  set ::eco_held [dict create]
+  set ::eco_held {}
   set handle [open $file]
   while {[gets $handle line] >= 0} {
     lassign $line kind name
@@ -125,22 +125,23 @@ proc eco_hold {file} {
       continue
     }
     $object setDoNotTouch 1
-    dict set ::eco_held $name $object
+    lappend ::eco_held $object
   }
   close $handle
-  puts "Top ECO: [dict size $::eco_held] instances and nets held"
+  puts "Top ECO: [llength $::eco_held] instances and nets held"
 }
 
+# Held objects are kept as a list, since a cell and a net may share a name
 proc eco_is_held {object} {
-  return [expr {[info exists ::eco_held] && [dict size $::eco_held] > 0 && [$object isDoNotTouch]}]
+  return [expr {[info exists ::eco_held] && [llength $::eco_held] > 0 && [$object isDoNotTouch]}]
 }
 
 proc eco_release {} {
   if {![info exists ::eco_held]} {
     return
   }
-  dict for {name object} $::eco_held {
+  foreach object $::eco_held {
     $object setDoNotTouch 0
   }
-  set ::eco_held [dict create]
+  set ::eco_held {}
 }
