@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work by readers who had no part in it and
 who worked concrete cases through it. A second reading of the plan added the
 cases S1 to S3, the specification work added K1 to K3, and work after the RTL
-freeze added K4 to K7. Each row gives the failing case as found, the fix in
+freeze added K4 to K7. The plan of release 1.1, a functional ECO on the
+released top, was read the same way, which added E1 to E5. Each row gives the failing case as found, the fix in
 the plan or the specification, and the testbench run or flow run that covers
 it. Runs are named by their plusargs
 (``test=NAME``) or by their record in ``runs/``.
@@ -186,3 +187,68 @@ it. Runs are named by their plusargs
      - The stream has an output register and two skid entries, and the
        storing rule counts all three.
      - ``test=backpressure``
+   * - E1
+     - high
+     - The transfer gate was to sit next to the register file, about 1.6 mm
+       from the east-edge ready pin, with its ready input on the port net.
+       The port net would grow to about 0.5 pF from the board's driver,
+       over the 300 fF limit, and the delay would fall on all 250 ready
+       paths at +0.104 ns. It is also the shortest ready path, with a 0 ns
+       minimum input delay.
+     - The transfer gate and flop sit beside the stream's output register
+       and take ready from a leaf of the ready tree two levels below the
+       port (an inverted copy next to the stream), never the port net or
+       the net behind its input buffer. The repairs hold both nets, and the
+       new branch gets its own hold delay.
+     - ``kinglet_cal-eco1`` setup, hold and electrical at both corners;
+       the ready paths before and after the ECO in ``make eco1-worst-paths``
+       and the ECO's run record
+   * - E2
+     - high
+     - Copying the whole ``core_rdata`` fan-in cone would replace the read
+       multiplexer, the table read-back select included, whose path was
+       repaired from -0.560 ns in the ECO of release 1.0, with unsized
+       synthesis gates and delete its buffers. The 1.2 mm transfer net to
+       the counter is about 0.35 pF on one flop output, and the plan had no
+       repair step.
+     - The edit adds one term to each of ``core_rdata`` bits 15:0 in the
+       register branch, ahead of the table read-back select, and the two
+       ``ID`` bits. The branch is found by query and its polarity by the
+       cells' logic functions, and the edited multiplexer is checked by
+       logic values before placement. The timing repair and both
+       electrical passes of release 1.0 then run with every released cell
+       that the edit did not touch held.
+     - ``kinglet_cal-eco1`` slack, electrical, ``equiv`` and ``frozen``
+       (cells removed and resized), and the read-multiplexer paths before
+       and after in ``make eco1-worst-paths``
+   * - E3
+     - high
+     - The own checks read the files of release 1.0, and ``make signoff``
+       looks only at the logs of release 1.0, so a release 1.1 run would
+       pass every own check on 1.0 and hand off a GDS whose ``ID`` reads
+       ``0x4b434c01``.
+     - The same check scripts run from targets of their own on the ECO's
+       netlist, parasitics, database and sign-off folder, and
+       ``make signoff-eco1`` passes only on SIGNOFF PASS of ``kcal_lane``
+       and ``kinglet_cal-eco1``.
+     - The release run of 1.1, and ``make eco1-stale-fault``, in which a
+       1.1 check given a 1.0 file fails
+   * - E4
+     - medium
+     - With the extra transfer register, a ``BURST_COUNT`` write on edge E
+       loses transfers on E-1 and E-2 and counts one on E, the opposite of
+       the interface's rule for the other counters.
+     - ``BURST_COUNT`` has its own row under "Where requests meet" in the
+       interface description.
+     - ``test=backpressure``: a ``BURST_COUNT`` write with the last word
+       transferred at each offset from E-5 to E+2
+   * - E5
+     - medium
+     - A transfer flop clocked by the stream's output gate would hold 1
+       after the last word, and ``BURST_COUNT`` would add one every idle
+       cycle.
+     - The transfer flop runs on the ungated clock, from a leaf of the
+       register tree beside the stream.
+     - ``test=idle`` reads ``BURST_COUNT`` after its idle window, which
+       follows a burst; ``test=workload``, ``test=one_lane`` and
+       ``test=backpressure`` check it against the bursts sent

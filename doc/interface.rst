@@ -224,12 +224,21 @@ Registers
 
 Addresses ``0x0000`` to ``0x7fff`` hold the control registers. Unlisted
 addresses read 0 and ignore writes, and are acknowledged like the others.
-Counters are 16 bits, stop at ``0xffff`` and are cleared by any write.
+Release 1.1 adds ``BURST_COUNT`` at ``0x000a`` and changes the value of
+``ID``. Release 1.0 reads 0 at ``0x000a``, and every other register is the
+same in both releases. Counters are 16 bits, stop at ``0xffff`` and are
+cleared by any write.
 ``HAZARD_COUNT`` and ``ILLEGAL_COUNT`` count every lane result, including
 results that are later dropped at the stream buffer. A write returns
 ``reg_rdata`` of 0, and ``reg_rdata`` keeps its value after ``reg_ack``
 falls. The core reports that it is idle one cycle after its acknowledge
 falls.
+
+``BURST_COUNT`` counts the bursts delivered: the words transferred on the
+stream with ``m_axis_tlast`` high, an empty last word (``m_axis_tkeep`` of
+0) included. A burst whose last word is dropped at the stream buffer is not
+counted, so ``BURST_COUNT`` and ``OVERFLOW_COUNT`` together tell you what
+left the block.
 
 .. list-table::
    :header-rows: 1
@@ -242,8 +251,8 @@ falls.
    * - ``0x0000``
      - ``ID``
      - RO
-     - ``0x4b434c01``
-     - identification
+     - ``0x4b434c02`` (release 1.0: ``0x4b434c01``)
+     - identification of the release
    * - ``0x0001``
      - ``CONFIG``
      - RW
@@ -295,6 +304,11 @@ falls.
      - 0
      - [11:0] fail bit of macro ``3 l + m`` (lane ``l``; ``m`` = 0 pedestal,
        1 gain, 2 state), [16] done, [17] fail
+   * - ``0x000a``
+     - ``BURST_COUNT``
+     - RO, W clears
+     - 0 (release 1.0: reads 0, no register)
+     - last words transferred on the stream (release 1.1)
 
 Table space
 ~~~~~~~~~~~
@@ -369,7 +383,16 @@ Where requests meet
      - The event wins and the bit stays set.
    * - A counter write and a new event in the same or the previous cycle
      - The counter is cleared and the event is lost, because counters take
-       their events one cycle late.
+       their events one cycle late. ``BURST_COUNT`` has a window of its own
+       (next row).
+   * - A ``BURST_COUNT`` write and a last-word transfer (release 1.1)
+     - Take the write's edge as the ``clk`` edge on which the write clears
+       the counter, the edge whose cycle's event any other counter loses. A
+       transfer on that edge is counted. A transfer on either of the two
+       edges before it is lost, because the transfer is registered once
+       beside the stream's output register before the counter takes it. A
+       transfer three or more edges before the write was counted and is
+       cleared with the rest.
    * - ``rst_n`` alone while a register access is in progress
      - The access is executed after the core leaves reset, a second time if
        it had already been executed, and then acknowledged. The same data is

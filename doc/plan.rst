@@ -637,3 +637,64 @@ which is 1.6% at full-load power. The levels' drops add, so the lane gets
 0.3% and the top 1.3%. The full-load workload draws about 170 mW (about
 140 mA at 1.2 V), more than the 115 mA that the first estimate assumed, so
 the west and east margins were widened until the top grid met its share.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the register ``BURST_COUNT`` (address ``0x000a``) and
+identifies itself as ``0x4b434c02`` in ``ID``. It is built as a functional ECO
+on the routed top of release 1.0, so the lanes, the floorplan, the grid, the
+pins and every released cell stay as they are. The RTL, model and testbench
+of release 1.0 are unchanged, and the change is a patch that is applied to a
+copy of them (``eco/``). The register map of both releases is in the
+interface description (*Kinglet-CAL interface*, Registers).
+
+A last word leaves the stream on an edge where ``m_axis_tvalid``,
+``m_axis_tready`` and ``m_axis_tlast`` are high. That transfer is registered
+in one flop (``u_stream.burst_sent``) beside the stream's output register,
+and a sixth saturating counter in the register file
+(``u_control.u_burst_counter``) takes it one edge later and adds it one edge
+after that. The transfer flop runs on the ungated clock. Behind the output
+register's gate it would hold 1 after the last word, since the gate closes
+on the next edge, and the counter would add one every idle cycle. A write
+therefore meets a transfer in a window one edge later than the other
+counters' (*Kinglet-CAL interface*, Where requests meet).
+
+The ECO edits the released netlist at the smallest point:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Cells
+     - Place and connection
+   * - Transfer flop and gate
+     - one scan flop, an AND and a NOR with one inverted input
+     - Beside the output-valid register, next to the inverter that gives
+       the stream an inverted copy of ``m_axis_tready``. Ready is taken
+       from that copy, two levels below the port, and never from the port
+       net or the net behind its input buffer, which carry all 250 ready
+       paths.
+   * - Burst counter
+     - 17 scan flops, one clock gate and the logic that the patched
+       synthesis gives the counter, copied cell by cell
+     - Among the register file's five other counters. Its inputs come from
+       the released address, access and reset registers, each from the
+       nearest short copy of its net.
+   * - Read multiplexer
+     - one term for each of ``core_rdata`` bits 15:0, and one more for each
+       of the two ``ID`` bits that change
+     - In the register branch of each bit, ahead of the table read-back
+       select, beside the gate that takes the branch. The table read-back
+       path, its buffers and its cell sizes stay as released.
+
+New cells are placed with every released cell held in place and size, in
+20 um bins that give them at most 30% of the row area that the released
+cells leave free. The new clock gate hangs from the branch that feeds the
+hazard and overflow counters' gates, with a root and three leaf buffers for
+its 17 registers, like its five neighbours. The 18 new flops join scan
+chain 13 at its end, the transfer flop first, so chain 13 grows from 727 to
+745 flops and no other chain moves. The repairs of release 1.0 (timing in
+every mode, then two electrical passes on extracted wires) run with every
+released net that the edit did not change held, and only the changed nets
+are routed again.
