@@ -499,6 +499,16 @@ foreach inst [$block getInsts] {
 }
 set counter_xy [centroid $counter_flops]
 
+# The register file's counters sit in the densest part of the spine, where
+# the first routes of the edit left 2,126 of 7,465 violations in one window
+# of 100 x 50 um. The new counter sits east of them, towards the stream, a
+# share of the way to the transfer flop.
+set counter_shift 0.4
+lassign $counter_xy x y
+lassign [inst_xy $transfer] transfer_x transfer_y
+set counter_xy [list [expr {$x + $counter_shift * ($transfer_x - $x)}] $y]
+puts [format "eco1: counter placed around (%.1f, %.1f) um" [expr {[lindex $counter_xy 0] / $dbu}] [expr {$y / $dbu}]]
+
 foreach name $counter_registers {
   copy_inst [$patched findInst $name]
 }
