@@ -150,3 +150,27 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 # joins an ungated leaf of the register tree beside the stream
 except = ["u_control.u_burst_counter.*", "eco1_clkbuf_burst_counter*", "u_stream.burst_sent*"]
 reason = "release 1.1 is a functional ECO on the routed top of release 1.0. The new clock gate, its buffers and sinks and the transfer flop are the ECO's own clock tree cells, listed under except; no released cell is removed."
+
+# Goals of the ECO. The plan adds about 20 flops, one clock gate and under
+# 150 gates, with buffers and diodes from the repairs on top. No released
+# cell may be removed, moved or resized, and the routes may change on at
+# most a tenth of the top's 10,600 nets.
+[[goal]]
+figure = "cells_added"
+max = 400
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 1060

@@ -66,6 +66,14 @@ set bounds [dict create \
   1 {slew_margin 5 cap_margin 5 capacitance 0.285 transition 2.35 setup 0.1}]
 set bound [dict get $bounds $pass]
 
+# A later ECO repairs only the setup that it takes. Released paths within the
+# margin belong to the release that made them, and a setup repair of the
+# ready paths resized a released inverter on a changed net and then stopped
+# (RSZ-0074, no global route for that net).
+if {[info exists ::env(TOP_ECO_HELD)]} {
+  dict set bound setup 0.0
+}
+
 # Repair slew and capacitance on the extracted wires
 repair_design -slew_margin [dict get $bound slew_margin] -cap_margin [dict get $bound cap_margin]
 
