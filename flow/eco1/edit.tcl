@@ -390,21 +390,12 @@ set copied [dict create]
 set mapped_nets [dict create]
 dict set mapped_nets [[[$patched findInst $transfer_name] findITerm Q] getNet] $transfer_q
 
-proc patched_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return ""
-}
-
 proc map_net {pnet} {
   global mapped_nets copied block
   if {[dict exists $mapped_nets $pnet]} {
     return [dict get $mapped_nets $pnet]
   }
-  set driver [patched_driver $pnet]
+  set driver [driver_of $pnet]
 
   # The core reset and other signals that released registers also take at
   # their reset pin: the copy of the tree that feeds them, nearest the
