@@ -147,8 +147,9 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 
 # Clock tree changes of the ECO: the burst counter's new clock gate, its
 # root and leaf buffers and its 17 registers, and the transfer flop, which
-# joins an ungated leaf of the register tree beside the stream
-except = ["u_control.u_burst_counter.*", "eco1_clkbuf_burst_counter*", "u_stream.burst_sent*"]
+# joins an ungated leaf of the register tree beside the stream through
+# buffers that delay it into the port registers' window
+except = ["u_control.u_burst_counter.*", "eco1_clkbuf_*", "u_stream.burst_sent*"]
 reason = "release 1.1 is a functional ECO on the routed top of release 1.0. The new clock gate, its buffers and sinks and the transfer flop are the ECO's own clock tree cells, listed under except; no released cell is removed."
 
 # Goals of the ECO. The plan adds about 20 flops, one clock gate and under

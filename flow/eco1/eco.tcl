@@ -82,6 +82,42 @@ set ::env(SETUP_SLACK_MARGIN) 0.3
 set ::env(HOLD_SLACK_MARGIN) 0.1
 set ::env(SKIP_BUFFER_REMOVAL) 1
 eco_ready_nets
+
+# Delay the transfer flop's clock into the window of the port registers. It
+# takes ready from the port, so sign-off holds its clock within 0.5 ns of
+# the port registers' mean. The ungated leaf beside the stream reached it
+# 0.67 ns before that mean in the first sign-off, since the stream's own
+# registers sit behind delayed gates. Buffers go at its clock pin, one at a
+# time, until it is no more than 0.2 ns early at either corner.
+read_sdc constraints/kinglet_cal_func.sdc
+set_propagated_clock [all_clocks]
+eco1_parasitics
+set transfer_clock [get_pins -of_objects [get_cells [[$block findInst $transfer_name] getName]] -filter "lib_pin_name == CLK"]
+proc transfer_offset {pin} {
+  lassign [::clock_arrival::measure clk] name pins means
+  set offset 1e9
+  dict for {corner mean} $means {
+    set latency [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] clk $corner]
+    set offset [expr {min($offset, ($latency - $mean) * 1e9)}]
+  }
+  return $offset
+}
+set offset [transfer_offset $transfer_clock]
+puts [format "Release 1.1 ECO: transfer flop clock %+.3f ns from the port registers' mean" $offset]
+set delays 0
+while {$offset < -0.2 && $delays < 12} {
+  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $transfer_clock -buffer_name ${eco1_prefix}clkbuf_transfer_[incr delays]
+  eco1_parasitics
+  set offset [transfer_offset $transfer_clock]
+}
+puts [format "Release 1.1 ECO: transfer flop clock %+.3f ns after %d buffers" $offset $delays]
+if {$offset < -0.2} {
+  error "Release 1.1 ECO: the transfer flop's clock stays [format %.3f [expr {-0.2 - $offset}]] ns early"
+}
+if {[info exists ::env(TOP_ECO1_STOP)] && $::env(TOP_ECO1_STOP) eq "clock"} {
+  exit
+}
+
 foreach mode {func mbist shift} {
   read_sdc constraints/kinglet_cal_$mode.sdc
   set_propagated_clock [all_clocks]
