@@ -802,6 +802,56 @@ The lane's views are included for analysis below the top level. The top's
 layout already contains the lanes, so you need no lane view to place the
 block.
 
+Release 1.1
+-----------
+
+Release 1.1 is the same block with one register more. It is a functional
+ECO on the routed top of release 1.0, so the outline, the pins and their
+order, the taps, the lanes and their views, the clock inputs and every
+port budget are those of release 1.0, and the abstract is unchanged. What
+changes for you:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.0
+     - Release 1.1
+   * - ``ID`` (``0x0000``)
+     - ``0x4b434c01``
+     - ``0x4b434c02``
+   * - ``BURST_COUNT`` (``0x000a``)
+     - reads 0
+     - last words transferred on the stream, 16 bits, stops at ``0xffff``,
+       cleared by any write (*Kinglet-CAL interface*, Registers)
+   * - Scan chain 13
+     - 727 flops
+     - 745 flops, the 18 new flops at its end
+   * - Flops of the block
+     - 9,266
+     - 9,284
+   * - Shift cycles to fill the longest chain
+     - 727
+     - 745
+   * - Views
+     - ``make handoff`` into ``build/handoff/``
+     - ``make eco1-handoff`` into ``build/eco1/handoff/``, checked by
+       ``make eco1-handoff-check`` (which also fails on a netlist whose
+       ``ID`` or chain 13 is that of release 1.0)
+
+Firmware that reads ``ID`` can tell the two releases apart. A write to
+``BURST_COUNT`` meets a last-word transfer in a window one edge later than
+the other counters' (*Kinglet-CAL interface*, Where requests meet).
+
+The first development layout of release 1.1 (scripts of 8258c3c, not signed
+off) gave setup +0.084 ns and hold +0.071 ns at the top, static drop 0.81%
+(VDD) and 0.72% (VSS), 170.4 mW at full load, 186 cells added and none of
+the released cells removed, moved or resized, and 677 nets rerouted. The
+ready paths lost 0.020 ns against release 1.0 from the one load that the
+transfer gate adds to the inverted ready copy. Release 1.1 is not signed
+off: the figures of its signed-off layout and its views will replace these
+(``runs/kinglet_cal_eco1.rst``).
+
 What was not run
 ----------------
 

@@ -1,0 +1,195 @@
+Release 1.1 ECO on the released top
+===================================
+
+Release 1.1 (``BURST_COUNT`` and ``ID`` 0x4b434c02) is a functional ECO on
+the final database of release 1.0's top, which make rebuilds from the locked
+sources (``make top-eco1``). This record covers the development runs of the
+ECO in the working build of this session, from the database of the release
+run of 3e8a5bd (the same database, bit for bit, as a rebuild with this
+session's scripts, see below).
+
+Edit
+----
+
+``flow/eco1/edit.tcl`` finds every object by query and checks its own work
+before placement:
+
+- New registers are those of the patched synthesis (``1_synth.odb`` of flow
+  variant ``eco1``, read as a second database) that the released top lacks:
+  the 17 registers and the clock gate of ``u_control.u_burst_counter`` and
+  ``u_stream.burst_sent``. No released register is missing from the patched
+  synthesis.
+- The transfer gate takes ready from ``_1271_``, the inverted copy of
+  ``m_axis_tready`` that the inverter beside the stream drives, two levels
+  below the port (the port net and the net behind the input buffer
+  ``input1273`` are the only levels above it). ``nor2b(_1271_, valid and
+  last)`` gives the transfer.
+- The counter is copied cell by cell from the patched synthesis with the
+  fan-in of its data and enable pins, back to released registers (their
+  nearest short copy), to the core reset's tree and to the mode pins' trees
+  below their input buffers. Synthesis buffers are left out. 136 cells:
+  17 scan flops, 1 clock gate, 36 ``inv_1``, 8 ``inv_2``, 32 ``nor2``,
+  17 ``a21oi``, 17 ``nand2`` and 8 others.
+- The register branch of each ``core_rdata`` bit is the net nearest its
+  register whose fan-in holds that bit of the collision counter and neither
+  ``access_table`` nor the lanes' read data. Its polarity comes from the
+  cells' Liberty functions with address 0x0003 selected and the counter bit
+  at 1 and 0: bits 9, 12 and 15 are inverted products, where synthesis joined
+  the branch to the select, the others ORs. An OR takes ``a21o(burst_select,
+  count, branch)``, a product ``and2(branch, nand2(burst_select, count))``.
+  Bit 0 takes ``nor2b`` of the ``ID`` select first, bit 1 ``or2``.
+- The edit then evaluates the ``core_rdata`` data pins by the same
+  functions and stops unless they read 0x4c02 at 0x0000, 0xa5c3 at 0x000a
+  (counter loaded so) and 0x3c5a at 0x0003::
+
+    eco1: read of 0x0000 gives 0x4c02 at core_rdata, 0x4c02 expected
+    eco1: read of 0x000a gives 0xa5c3 at core_rdata, 0xa5c3 expected
+    eco1: read of 0x0003 gives 0x3c5a at core_rdata, 0x3c5a expected
+
+- Clocks: the counter's gate on ``delaynet_50_clk`` (the branch of the
+  hazard and overflow counters' gates), one root and three leaf
+  ``buf_8``; the transfer flop on ``net5760``, an ungated leaf of the
+  register tree 77 um away. Reset and scan enable come from the nearest
+  copies of the released counters' nets, through three new buffers each for
+  the counter.
+- Scan: chain 13 takes the 18 flops at its end, transfer flop first, and
+  its output buffer's two antenna diodes move with the buffer's input.
+
+Sign-off's ``equiv`` and ``rtl`` passed on the edit's database
+(``-D final_odb=.../6_eco1_edit.odb``) before any repair, and ``frozen``
+passed with the clock-tree exceptions (23 cells: the gate, its 4 buffers,
+17 counter registers and the transfer flop).
+
+Placement and routing
+---------------------
+
+The first edit placed every counter cell at the centroid of the register
+file's counters and let the legalizer spread them into the free sites. That
+put up to 22 new cells into 400 um2. The ECO's route of 250 nets then
+went::
+
+    iteration          0      1      2      3
+    violations      9795   4653   4287   ~4200 (stopped)
+    elapsed (min)     17     15     ~8    >10
+
+against 5474, 1107, 1051 and 19 in four iterations of release 1.0's ECO
+route (503 nets, 1.5 minutes for the first). A session that routed the
+edit's database alone read 646 and 156 violations, but it had not marked
+the new nets for the global router, so it did not route them, and it is no
+comparison.
+
+New cells are then placed in 20 um bins, each giving new cells at most 30%
+of the row area that released cells leave free (``place_near``). The
+densest 20 um bin held 9 new cells, and the route went 7051, 2580, 2200,
+1518, 1046, 980, 864, 744 and 744 in nine iterations before it was stopped.
+A share of 15% in 30 um bins doubled the new wire (22.9 mm) and started
+worse (7720).
+
+The violation report of the first iteration (a session that stops there)
+showed where the trouble was::
+
+    window (um, 100 x 50)   violations
+    1700, 850               2126
+    1700, 900                907
+    1600, 850                580
+    1600, 900                526
+    1800, 850                490
+
+of 7465, most of them shorts on Metal2 and Metal3 among released nets, in
+the register file, where the released counters sit in the densest part of
+the spine. The new counter now sits east of them, 40% of the way to the
+transfer flop (around 2147, 866 um); the decodes and the read terms stay
+with the register file. The route then went 3992, 810, 719, 45, 23, 1, 1
+and 0, like release 1.0's ECO route, though one worker held the fourth
+iteration for 17 minutes. A shift of 60% (around 2337 um) started at 1070
+and 194 and was stopped.
+
+The first electrical pass on that route stopped in its setup repair::
+
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin
+    '_5182_/Y' and net '_1271_' ... found route to 1 pins, expected 5
+
+Its margin of 0.2 ns took in the released ready paths (+0.08 to +0.12 ns
+in that session's estimate), and it resized two released cells on changed
+nets before it stopped. A later ECO now repairs setup there without
+margin, since the released paths belong to release 1.0 and their slack is
+judged by sign-off. The passes were run again from the same routed
+database.
+
+First sign-off
+--------------
+
+``signoff run signoff/kinglet_cal_eco1.toml --record`` on that layout
+(development, scripts of 8258c3c)::
+
+    SIGNOFF FAIL kinglet_cal-eco1 (not signed off): 29 passed; failed: antenna, clocks
+    fail port_skew/func/slow_1p08V_125C/clk: 0.66918 ns (at most 0.5),
+        u_stream.burst_sent$_DFF_PN0_/CLK at 3.244, mean 3.914
+    fail nets: 1 nets break an antenna rule: net5183 on Metal3 at
+        u_pass.pt_out_data[19]$_DFF_P_/D (ratio 217.00, at most 200.00)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - First 1.1 layout
+   * - Setup (worst mode, slow)
+     - +0.104 ns
+     - +0.084 ns
+   * - Hold (worst mode, fast)
+     - +0.055 ns
+     - +0.071 ns
+   * - Placed cells, cell area
+     - 11,159, 192,390 um2
+     - 11,362, 195,050 um2
+   * - Cells added, removed, resized, moved; nets rerouted
+     -
+     - 186, 0, 0, 0; 677
+   * - Static drop VDD, VSS
+     - 0.806%, 0.718%
+     - 0.807%, 0.719%
+   * - Full-load power
+     - 170.3 mW
+     - 170.4 mW
+   * - Clock slew, port skew
+     - 112.5 ps, 446 ps
+     - 117.7 ps, 669 ps
+   * - Mutants (all, control), coverage
+     - 29/30, 18/20; 100%, 99.2%
+     - 29/30, 17/20; 100%, 99.2%
+
+Equivalence with the patched synthesis, ``rtl``, ``frozen`` (every keep
+item, 23 clock-tree exceptions), DRC, LVS, electrical, crossings, gate
+simulation and the goals passed. The netlist checks on the same layout
+passed: four-state reset, scan through all 15 chains with chain 13 at 745
+flops (9,284 flops), BIST with ``ID`` read as 0x4b434c02, 98.6% of flops
+behind clock gates (9,153 of 9,284) and no SRAM selected in idle or off-lane.
+
+The transfer flop is a port register, since it takes ready, and its
+ungated leaf runs ahead of the stream's registers, whose gates release 1.0
+delayed behind the mean. e619703 adds buffers at its clock pin in the ECO
+session until it is no more than 0.2 ns before the mean (four ``buf_4``,
+-0.687 to -0.199 ns in the session's estimate). The antenna net is a
+released pass-through net that the router moved around the ECO's wires;
+the four antenna rounds of each pass left it. Neither fix has been through
+sign-off yet, and the figures recorded in ``runs/signoff.csv`` for
+``kinglet_cal-eco1`` are those of this first layout, so they must be
+written again by a development run of the fixed layout before a release.
+
+Not run on any 1.1 layout yet: flat timing, the flat clock tree, worst
+paths before and after, the workloads' power and drop, TM2.bR on the GDS,
+the IR map and the hand-off views (``make eco1-checks``), and the release
+run (``make signoff-eco1 SIGNOFF_FLAGS=--release``).
+
+Release 1.0 from this session's scripts
+---------------------------------------
+
+The ECO stages of release 1.0 now share ``eco_passes.sh`` and the SPEF
+scaling and hold procedures with release 1.1. ``make top-eco`` with these
+scripts (commit 273bb38, 8 threads) rebuilt the released top's ECO from its
+base flow, and its ``6_eco_routed.odb``, both electrical passes' databases,
+``6_1_fill.odb``, ``6_final.def`` and ``6_final.v`` equal those of the
+release run of 3e8a5bd bit for bit (the SPEF differs in its header). Later
+changes to the shared scripts act only when a later ECO sets
+``TOP_ECO_HELD``.

@@ -13,42 +13,56 @@ BIST, resets and clock gating.
 
 ![Routed top level with its four lanes](runs/kinglet_cal_route.png)
 
-**Status.** Release 1.0 is commit 3e8a5bd. `make signoff
-SIGNOFF_FLAGS=--release` on a clean clone of it rebuilt both levels from RTL
-to their ECO'd GDS in 130 minutes and gave SIGNOFF PASS at both levels under
-the release bars (lane 30 checks, top 31 checks, `record` included), and
-every own check, fault case, the three workloads' power and drop and the
-hand-off views passed in the same run (`runs/release_1_0.rst`). CI (`.ci/run`,
-`make test`) passed on a clean clone of 3e8a5bd in 494 s with an empty HOME.
-RTL freeze is at f39df42, and the one RTL change since (c1cf121) gives its
-failing test as the reason.
+**Status.** Release 1.0 is commit 3e8a5bd, signed off by a clean-checkout
+release run (`runs/release_1_0.rst`). Release 1.1 adds the register
+`BURST_COUNT` and the identification 0x4b434c02 as a functional ECO on the
+released top (`make top-eco1`, `eco/`, `runs/kinglet_cal_eco1.rst`). It is
+not released and not yet signed off. Its first development layout (scripts
+of 8258c3c) passed every sign-off check of `kinglet_cal-eco1` but two: the
+transfer flop's clock sat 0.669 ns before the port registers' mean (limit
+0.5 ns), and one released pass-through net rerouted around the ECO kept an
+antenna ratio of 217 against 200 (`signoff/pending`). Commit e619703 delays
+that clock into the window; its layout was being built when these notes were
+written. No clean-checkout release run of 1.1
+(`make signoff-eco1 SIGNOFF_FLAGS=--release`) has been made yet, so no
+release 1.1 commit is named. RTL freeze of release 1.0 is at f39df42, and
+the one RTL change since (c1cf121) gives its failing test as the reason.
 
 ## Targets and results
 
-Both columns are the sign-off runs of the release run of 3e8a5bd. Their
-figures equal those of the development runs of a69c8e0's layouts, which
-wrote `runs/signoff.csv`.
+The lane and release 1.0 columns are the sign-off runs of the release run of
+3e8a5bd (their figures equal those of the development runs of a69c8e0's
+layouts, which wrote `runs/signoff.csv`). The release 1.1 column is the
+development sign-off of the first 1.1 layout (scripts of 8258c3c, `signoff
+run signoff/kinglet_cal_eco1.toml --record`, SIGNOFF FAIL on the two open
+items in bold) and the netlist checks on that layout; the lanes of release
+1.1 are those of 1.0.
 
-| Target | Required | Lane | Top |
-|---|---|---|---|
-| Setup slack, slow corner, every mode | >= 0 | +0.184 ns | +0.104 ns |
-| Hold slack, fast corner, every mode | >= 0 | +0.049 ns | +0.055 ns |
-| Static IR drop at full load | 0.3% lane, 1.3% top (1.17% aimed) | 0.070% | 0.81% VDD, 0.72% VSS |
-| Combined drop at 1.25 times full load | 2% | | 1.09% VDD, 0.97% VSS, lane and top added (`make power-workloads`) |
-| DRC (kit deck, no waiver), LVS | clean | clean | clean |
-| Electrical (slew, capacitance, fanout) | Liberty's and the SDC's limits | met | met, worst 284.1 fF of 300 and 1.798 ns of 2.507 |
-| Antennas | none | none | none |
-| Outline (goal) | 1,167,000 and 6,090,000 um2 | 1,166,797 um2 | 6,089,647 um2 |
-| Clock slew at typical | <= 150 ps | 87.0 ps | 112.5 ps |
-| Port-register skew | 500 ps with macros | 343 ps | 446 ps |
-| Burst of 2,048 samples | 512 cycles | 512 (`bench_burst_cycles`) | 512 |
-| Input to output latency | <= 14 cycles | 11 | 11 |
-| Line and branch coverage | >= 90% | 100% and 98.1% | 100% and 99.2% |
-| Mutants caught, top bench alone (all, control) | 85%, 70% | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 |
-| Gate simulation from random starts | every run passes | 24 of 24 | 24 of 24 |
-| Idle and one-lane power against full load | 15% and 40% | | 5.3% idle, 29.3% one-lane cells, 28.1% one-lane total, whole block (`make power-workloads`) |
-| Cells (synthesized, placed) | | 14,392 and 16,613 | 6,308 and 11,159 |
-| Full-load power (typical corner) | | 36.85 mW | 170.3 mW with four lanes |
+| Target | Required | Lane (1.0 and 1.1) | Top, release 1.0 | Top, release 1.1 |
+|---|---|---|---|---|
+| Setup slack, slow corner, every mode | >= 0 | +0.184 ns | +0.104 ns | +0.084 ns |
+| Hold slack, fast corner, every mode | >= 0 | +0.049 ns | +0.055 ns | +0.071 ns |
+| Static IR drop at full load | 0.3% lane, 1.3% top (1.17% aimed) | 0.070% | 0.81% VDD, 0.72% VSS | 0.81% VDD, 0.72% VSS |
+| Combined drop at 1.25 times full load | 2% | | 1.09% VDD, 0.97% VSS, lane and top added (`make power-workloads`) | not run yet |
+| DRC (kit deck, no waiver), LVS | clean | clean | clean | clean |
+| Electrical (slew, capacitance, fanout) | Liberty's and the SDC's limits | met | met, worst 284.1 fF of 300 and 1.798 ns of 2.507 | met, worst 285 fF of 300 and 1.828 ns of 2.507 |
+| Antennas | none | none | none | **1 net, ratio 217 of 200 (open)** |
+| Outline (goal) | 1,167,000 and 6,090,000 um2 | 1,166,797 um2 | 6,089,647 um2 | 6,089,647 um2 (unchanged) |
+| Clock slew at typical | <= 150 ps | 87.0 ps | 112.5 ps | 117.7 ps |
+| Port-register skew | 500 ps with macros | 343 ps | 446 ps | **669 ps (open, transfer flop)** |
+| Burst of 2,048 samples | 512 cycles | 512 (`bench_burst_cycles`) | 512 | 512 |
+| Input to output latency | <= 14 cycles | 11 | 11 | 11 |
+| Line and branch coverage | >= 90% | 100% and 98.1% | 100% and 99.2% | 100% and 99.2% |
+| Mutants caught, top bench alone (all, control) | 85%, 70% | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 | 29 of 30, 17 of 20 |
+| Gate simulation from random starts | every run passes | 24 of 24 | 24 of 24 | 24 of 24 |
+| Idle and one-lane power against full load | 15% and 40% | | 5.3% idle, 29.3% one-lane cells, 28.1% one-lane total, whole block (`make power-workloads`) | not run yet (`make eco1-power-workloads`) |
+| Flops behind clock gates (netlist checks) | >= 90% | 98.7% | 98.6% (9,136 of 9,266) | 98.6% (9,153 of 9,284) |
+| No SRAM selected in idle, none off-lane in one-lane load (netlist simulation) | none | | none selected | none selected |
+| Memory BIST on the final netlist | works | | passes, and finds a planted stuck bit | passes, reads ID 0x4b434c02 |
+| Scan shift on the final netlist | works | every lane chain | all 15 chains at their traced lengths | all 15 chains, chain 13 at 745 |
+| ECO goals (cells added, removed, moved, resized; nets rerouted) | at most 400, 0, 0, 0; 1,060 | | | 186, 0, 0, 0; 677 |
+| Cells (synthesized, placed) | | 14,392 and 16,613 | 6,308 and 11,159 | 6,379 and 11,362 |
+| Full-load power (typical corner) | | 36.85 mW | 170.3 mW with four lanes | 170.4 mW with four lanes |
 
 The limiting paths are, in the lane, `in_valid` to the enable of the first
 stage's clock gate (`u_datapath.g_stage_gate[0]`, 5.0 ns of input budget
