@@ -134,8 +134,21 @@ Closed since ef729dd:
   (`make handoff`, constraints one file a mode and corner), and integration
   notes (`doc/integration.rst`).
 
+Release 1.1, done in development:
+
+- The patched RTL, model and bench (`eco/`): twelve runs in about 30 s,
+  coverage 100% and 99.2%, mutants 29 of 30 and 17 of 20 with the top bench
+  alone; review rows E1 to E5 stand with their tests (`doc/design_review.rst`).
+- The ECO as scripted stages on the released top (`make top-eco1`), with
+  its own sign-off configuration (`signoff/kinglet_cal_eco1.toml`, a
+  `[frozen]` table and goals), and own-check targets on the ECO's files
+  (`make eco1-checks`, `make eco1-stale-fault` for review E3).
+
 Open:
 
+- Release 1.1 is not signed off: the transfer flop's port skew (fix in
+  e619703, layout in progress) and one antenna net on the first layout, the
+  `eco1-checks` that read the sign-off folder, and its release run.
 - Margins are thin in places: flat hold +0.008 ns (a reset removal path),
   flat setup +0.022 ns, and port-register skew 446 ps of 500 ps at the top.
 - The top's idle and one-lane drops count every lane at its full-load
@@ -175,7 +188,7 @@ gigabytes.
 
 | Command | What it does |
 |---|---|
-| `make test` | The test command, as CI runs it: bench, mutants and coverage on the RTL, the lane flow through placement with its floorplan, pin, scan and constraint checks, and the top's constraint check |
+| `make test` | The test command, as CI runs it: bench, mutants and coverage on the RTL, the bench of release 1.1, the lane flow through placement with its floorplan, pin, scan and constraint checks, and the top's constraint check |
 | `make bench` | The self-checking testbench (twelve runs) through `signoff --only lock,design,bench` |
 | `make lane-eco lane-views` | The lane from RTL to its ECO'd GDS and its LEF and Liberty views |
 | `make top-eco` | The top on the lane views, to its ECO'd GDS |
@@ -189,6 +202,10 @@ gigabytes.
 | `make top-tm2-gds` | TM2.bR on the top GDS (`make top-tm2-gds-fault` shows it fail) |
 | `make check-floorplan-lane` | Floorplan, pin plan and scan targets of the placed lane (`make check-floorplan-fault` shows it fail) |
 | `make handoff handoff-check` | The hand-off views and their check |
+| `make eco1-bench` | The bench of release 1.1 on the patched copy of the sources (`build/eco1/src`) |
+| `make top-eco1` | The ECO of release 1.1 on the released top, to its GDS |
+| `make eco1-checks` | Every own check of release 1.1 on the ECO's files, its fault cases and hand-off views |
+| `make signoff-eco1` | Release 1.0 from a clean checkout, the ECO, sign-off of the lane and both tops, the 1.0 workloads and every 1.1 check; passes only on SIGNOFF PASS of the lane and both tops (`SIGNOFF_FLAGS=--release` for a release) |
 
 Stages rerun when the content of their inputs changes, not their dates.
 
