@@ -843,13 +843,13 @@ Firmware that reads ``ID`` can tell the two releases apart. A write to
 ``BURST_COUNT`` meets a last-word transfer in a window one edge later than
 the other counters' (*Kinglet-CAL interface*, Where requests meet).
 
-The first development layout of release 1.1 (scripts of 8258c3c, not signed
-off) gave setup +0.084 ns and hold +0.071 ns at the top, static drop 0.81%
-(VDD) and 0.72% (VSS), 170.4 mW at full load, 186 cells added and none of
-the released cells removed, moved or resized, and 677 nets rerouted. The
-ready paths lost 0.020 ns against release 1.0 from the one load that the
-transfer gate adds to the inverted ready copy. Release 1.1 is not signed
-off: the figures of its signed-off layout and its views will replace these
+The development sign-off of release 1.1 (layout of e619703, SIGNOFF PASS)
+gave setup +0.086 ns and hold +0.068 ns at the top, port-register skew
+466 ps, static drop 0.81% (VDD) and 0.72% (VSS), 170.4 mW at full load, 190
+cells added and none of the released cells removed, moved or resized, and
+699 nets rerouted. The ready paths lost about 0.02 ns against release 1.0
+from the one load that the transfer gate adds to the inverted ready copy.
+No release run of 1.1 exists yet, and its views were not built
 (``runs/kinglet_cal_eco1.rst``).
 
 What was not run

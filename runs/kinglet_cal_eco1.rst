@@ -172,12 +172,29 @@ delayed behind the mean. e619703 adds buffers at its clock pin in the ECO
 session until it is no more than 0.2 ns before the mean (four ``buf_4``,
 -0.687 to -0.199 ns in the session's estimate). The antenna net is a
 released pass-through net that the router moved around the ECO's wires;
-the four antenna rounds of each pass left it. Neither fix has been through
-sign-off yet, and the figures recorded in ``runs/signoff.csv`` for
-``kinglet_cal-eco1`` are those of this first layout, so they must be
-written again by a development run of the fixed layout before a release.
+the four antenna rounds of each pass left it. The antenna net did not recur
+on the next layout.
 
-Not run on any 1.1 layout yet: flat timing, the flat clock tree, worst
+Sign-off of the layout of e619703
+-----------------------------------
+
+``make top-eco1`` at e619703 (8 threads): the edit put four ``buf_4`` at
+the transfer flop's clock pin (-0.687 to -0.199 ns), the route went 3847,
+852, 718 and on to 0, both electrical passes changed nothing, and the
+antenna rounds closed. ``signoff run signoff/kinglet_cal_eco1.toml
+--record`` (development)::
+
+    SIGNOFF PASS kinglet_cal-eco1: 31 passed; not applicable: rebuilt, faults, record
+
+Setup +0.086 ns, hold +0.068 ns, port skew 466 ps, clock slew 115.7 ps,
+drop 0.807% and 0.719%, 170.4 mW, worst capacitance 284.2 fF of 300,
+cells added 190, removed, resized and moved 0, nets rerouted 699, DRC, LVS
+and antennas clean. ``runs/signoff.csv`` holds these figures. A run before
+it that still listed the two pending rows failed only on those rows, since
+nothing failed under them any more.
+
+Not run on the signed-off layout: the netlist checks (run on the first
+layout), flat timing, the flat clock tree, worst
 paths before and after, the workloads' power and drop, TM2.bR on the GDS,
 the IR map and the hand-off views (``make eco1-checks``), and the release
 run (``make signoff-eco1 SIGNOFF_FLAGS=--release``).

@@ -48,16 +48,16 @@ kinglet_cal-eco1,bench_one_lane_end_ns,125797
 kinglet_cal-eco1,bench_one_lane_start_ns,116865
 kinglet_cal-eco1,bench_workload_end_ns,454300
 kinglet_cal-eco1,bench_workload_start_ns,449706
-kinglet_cal-eco1,cell_area_um2,195050
+kinglet_cal-eco1,cell_area_um2,195086
 kinglet_cal-eco1,core_area_um2,5.2762e+06
 kinglet_cal-eco1,die_area_um2,6.08965e+06
 kinglet_cal-eco1,excepted_endpoints,354
 kinglet_cal-eco1,exceptions,13
-kinglet_cal-eco1,hold_slack_ns,0.071208
+kinglet_cal-eco1,hold_slack_ns,0.068035
 kinglet_cal-eco1,max_delays_ns,48.474
 kinglet_cal-eco1,period_ns,8.474
-kinglet_cal-eco1,power_mw,170.401
-kinglet_cal-eco1,setup_slack_ns,0.084142
+kinglet_cal-eco1,power_mw,170.429
+kinglet_cal-eco1,setup_slack_ns,0.086397
 kinglet_cal-eco1,synth_cells,6379
 kinglet_cal-eco1,timed_endpoints,11914
-kinglet_cal-eco1,wire_length_um,1.56941e+06
+kinglet_cal-eco1,wire_length_um,1.56976e+06

@@ -17,13 +17,10 @@ BIST, resets and clock gating.
 release run (`runs/release_1_0.rst`). Release 1.1 adds the register
 `BURST_COUNT` and the identification 0x4b434c02 as a functional ECO on the
 released top (`make top-eco1`, `eco/`, `runs/kinglet_cal_eco1.rst`). It is
-not released and not yet signed off. Its first development layout (scripts
-of 8258c3c) passed every sign-off check of `kinglet_cal-eco1` but two: the
-transfer flop's clock sat 0.669 ns before the port registers' mean (limit
-0.5 ns), and one released pass-through net rerouted around the ECO kept an
-antenna ratio of 217 against 200 (`signoff/pending`). Commit e619703 delays
-that clock into the window; its layout was being built when these notes were
-written. No clean-checkout release run of 1.1
+not released. A development run of `make top-eco1` at e619703 gave SIGNOFF
+PASS of `kinglet_cal-eco1` (31 checks, `--record`); the first layout before
+it had failed on the transfer flop's port skew and one antenna net, which
+e619703 and the new placement cleared. No clean-checkout release run of 1.1
 (`make signoff-eco1 SIGNOFF_FLAGS=--release`) has been made yet, so no
 release 1.1 commit is named. RTL freeze of release 1.0 is at f39df42, and
 the one RTL change since (c1cf121) gives its failing test as the reason.
@@ -33,34 +30,35 @@ the one RTL change since (c1cf121) gives its failing test as the reason.
 The lane and release 1.0 columns are the sign-off runs of the release run of
 3e8a5bd (their figures equal those of the development runs of a69c8e0's
 layouts, which wrote `runs/signoff.csv`). The release 1.1 column is the
-development sign-off of the first 1.1 layout (scripts of 8258c3c, `signoff
-run signoff/kinglet_cal_eco1.toml --record`, SIGNOFF FAIL on the two open
-items in bold) and the netlist checks on that layout; the lanes of release
-1.1 are those of 1.0.
+development sign-off of the layout of e619703 (`signoff run
+signoff/kinglet_cal_eco1.toml --record`, SIGNOFF PASS, 31 checks) and, where
+marked, the netlist checks of the first 1.1 layout (8258c3c),
+which differs from it only by the transfer flop's four clock buffers and the
+routes; the lanes of release 1.1 are those of 1.0.
 
 | Target | Required | Lane (1.0 and 1.1) | Top, release 1.0 | Top, release 1.1 |
 |---|---|---|---|---|
-| Setup slack, slow corner, every mode | >= 0 | +0.184 ns | +0.104 ns | +0.084 ns |
-| Hold slack, fast corner, every mode | >= 0 | +0.049 ns | +0.055 ns | +0.071 ns |
+| Setup slack, slow corner, every mode | >= 0 | +0.184 ns | +0.104 ns | +0.086 ns |
+| Hold slack, fast corner, every mode | >= 0 | +0.049 ns | +0.055 ns | +0.068 ns |
 | Static IR drop at full load | 0.3% lane, 1.3% top (1.17% aimed) | 0.070% | 0.81% VDD, 0.72% VSS | 0.81% VDD, 0.72% VSS |
 | Combined drop at 1.25 times full load | 2% | | 1.09% VDD, 0.97% VSS, lane and top added (`make power-workloads`) | not run yet |
 | DRC (kit deck, no waiver), LVS | clean | clean | clean | clean |
-| Electrical (slew, capacitance, fanout) | Liberty's and the SDC's limits | met | met, worst 284.1 fF of 300 and 1.798 ns of 2.507 | met, worst 285 fF of 300 and 1.828 ns of 2.507 |
-| Antennas | none | none | none | **1 net, ratio 217 of 200 (open)** |
+| Electrical (slew, capacitance, fanout) | Liberty's and the SDC's limits | met | met, worst 284.1 fF of 300 and 1.798 ns of 2.507 | met, worst 284.2 fF of 300 and 1.837 ns of 2.507 |
+| Antennas | none | none | none | none |
 | Outline (goal) | 1,167,000 and 6,090,000 um2 | 1,166,797 um2 | 6,089,647 um2 | 6,089,647 um2 (unchanged) |
-| Clock slew at typical | <= 150 ps | 87.0 ps | 112.5 ps | 117.7 ps |
-| Port-register skew | 500 ps with macros | 343 ps | 446 ps | **669 ps (open, transfer flop)** |
+| Clock slew at typical | <= 150 ps | 87.0 ps | 112.5 ps | 115.7 ps |
+| Port-register skew | 500 ps with macros | 343 ps | 446 ps | 466 ps |
 | Burst of 2,048 samples | 512 cycles | 512 (`bench_burst_cycles`) | 512 | 512 |
 | Input to output latency | <= 14 cycles | 11 | 11 | 11 |
 | Line and branch coverage | >= 90% | 100% and 98.1% | 100% and 99.2% | 100% and 99.2% |
 | Mutants caught, top bench alone (all, control) | 85%, 70% | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 | 29 of 30, 17 of 20 |
 | Gate simulation from random starts | every run passes | 24 of 24 | 24 of 24 | 24 of 24 |
 | Idle and one-lane power against full load | 15% and 40% | | 5.3% idle, 29.3% one-lane cells, 28.1% one-lane total, whole block (`make power-workloads`) | not run yet (`make eco1-power-workloads`) |
-| Flops behind clock gates (netlist checks) | >= 90% | 98.7% | 98.6% (9,136 of 9,266) | 98.6% (9,153 of 9,284) |
-| No SRAM selected in idle, none off-lane in one-lane load (netlist simulation) | none | | none selected | none selected |
-| Memory BIST on the final netlist | works | | passes, and finds a planted stuck bit | passes, reads ID 0x4b434c02 |
-| Scan shift on the final netlist | works | every lane chain | all 15 chains at their traced lengths | all 15 chains, chain 13 at 745 |
-| ECO goals (cells added, removed, moved, resized; nets rerouted) | at most 400, 0, 0, 0; 1,060 | | | 186, 0, 0, 0; 677 |
+| Flops behind clock gates (netlist checks) | >= 90% | 98.7% | 98.6% (9,136 of 9,266) | 98.6% (9,153 of 9,284), first layout |
+| No SRAM selected in idle, none off-lane in one-lane load (netlist simulation) | none | | none selected | none selected, first layout |
+| Memory BIST on the final netlist | works | | passes, and finds a planted stuck bit | passes, reads ID 0x4b434c02, first layout |
+| Scan shift on the final netlist | works | every lane chain | all 15 chains at their traced lengths | all 15 chains, chain 13 at 745, first layout |
+| ECO goals (cells added, removed, moved, resized; nets rerouted) | at most 400, 0, 0, 0; 1,060 | | | 190, 0, 0, 0; 699 |
 | Cells (synthesized, placed) | | 14,392 and 16,613 | 6,308 and 11,159 | 6,379 and 11,362 |
 | Full-load power (typical corner) | | 36.85 mW | 170.3 mW with four lanes | 170.4 mW with four lanes |
 
@@ -146,9 +144,10 @@ Release 1.1, done in development:
 
 Open:
 
-- Release 1.1 is not signed off: the transfer flop's port skew (fix in
-  e619703, layout in progress) and one antenna net on the first layout, the
-  `eco1-checks` that read the sign-off folder, and its release run.
+- Release 1.1 has no release run yet. On the signed-off development layout
+  of e619703 the `eco1-checks` that read the sign-off folder (flat timing,
+  flat clock tree, worst paths before and after, workloads, IR map, hand-off
+  views) were not run, and the netlist checks ran on the first layout only.
 - Margins are thin in places: flat hold +0.008 ns (a reset removal path),
   flat setup +0.022 ns, and port-register skew 446 ps of 500 ps at the top.
 - The top's idle and one-lane drops count every lane at its full-load
