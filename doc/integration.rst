@@ -849,8 +849,38 @@ gave setup +0.086 ns and hold +0.068 ns at the top, port-register skew
 cells added and none of the released cells removed, moved or resized, and
 699 nets rerouted. The ready paths lost about 0.02 ns against release 1.0
 from the one load that the transfer gate adds to the inverted ready copy.
-No release run of 1.1 exists yet, and its views were not built
-(``runs/kinglet_cal_eco1.rst``).
+
+The own checks of release 1.1 (``make eco1-checks``, development run on the
+same layout with the scripts of db067be) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (release run)
+     - Release 1.1 (development run)
+   * - Flat setup, slow corner, worst mode
+     - +0.022 ns
+     - +0.006 ns, ``m_axis_tready`` to ``u_stream.m_axis_tdata[14]``
+   * - Flat hold, fast corner, worst mode
+     - +0.008 ns
+     - +0.028 ns, between two register-file counters
+   * - Port registers of ``clk`` against the flat mean, slow
+     - -0.407 to +0.381 ns
+     - -0.413 to +0.430 ns
+   * - Full-load, idle and one-lane power, whole block
+     - 170.32, 5.07 and 47.94 mW
+     - 170.43, 5.12 and 48.00 mW
+   * - Combined drop at 1.25 times full load, VDD and VSS
+     - 1.09% and 0.97%
+     - 1.10% and 0.97%
+   * - Idle and one-lane cells against full load (netlist check)
+     - 5.4% and 29.2%
+     - 5.5% and 29.2%
+
+The 1.1 views were built by ``make eco1-handoff`` and passed
+``make eco1-handoff-check`` in that run. No clean-checkout release run of
+1.1 has completed yet (``runs/kinglet_cal_eco1.rst``).
 
 What was not run
 ----------------

@@ -193,11 +193,56 @@ and antennas clean. ``runs/signoff.csv`` holds these figures. A run before
 it that still listed the two pending rows failed only on those rows, since
 nothing failed under them any more.
 
-Not run on the signed-off layout: the netlist checks (run on the first
-layout), flat timing, the flat clock tree, worst
-paths before and after, the workloads' power and drop, TM2.bR on the GDS,
-the IR map and the hand-off views (``make eco1-checks``), and the release
-run (``make signoff-eco1 SIGNOFF_FLAGS=--release``).
+Own checks on the signed-off layout
+-----------------------------------
+
+``make eco1-checks`` on that layout and sign-off folder (development run
+with the scripts of db067be, 40 minutes) ended ``eco1-checks: PASS``:
+
+- Flat timing, both netlists with their SPEF, every mode: setup +0.006 ns
+  at the slow corner (``m_axis_tready`` to ``u_stream.m_axis_tdata[14]``,
+  against +0.022 ns in release 1.0), hold +0.028 ns at the fast corner
+  (``u_control.u_clear_drop_counter.value[12]`` to
+  ``u_control.u_overflow_counter.value[9]``; release 1.0's worst, the core
+  reset's removal at ``u_core_reset.chain[1]`` at +0.008 ns, is no longer
+  among the worst paths; the cause was not traced).
+- Flat clock tree, slow and fast: pass; port registers of ``clk`` at -0.413
+  to +0.430 ns (slow) and -0.168 to +0.169 ns (fast) of the flat mean,
+  every SRAM clocked before its read registers; its fault case fails as it
+  must.
+- Worst paths before and after (review E1, E2), mode ``func``:
+
+  ======  =====  ===========  ===========  ========
+  Group   Check  Release 1.0  Release 1.1  Change
+  ======  =====  ===========  ===========  ========
+  ready   setup  +0.1041 ns   +0.0864 ns   -0.0177
+  ready   hold   +0.1773 ns   +0.1858 ns   +0.0085
+  rdata   setup  +0.7422 ns   +0.7598 ns   +0.0176
+  rdata   hold   +0.1497 ns   +0.1476 ns   -0.0021
+  ======  =====  ===========  ===========  ========
+
+  The ready group has 254 endpoints (253 in 1.0, the transfer flop added);
+  its worst setup endpoint moved from ``u_stream.skid0[2]`` to
+  ``u_stream.m_axis_tdata[14]``. The read-multiplexer group keeps its 19
+  endpoints and its worst path (``u_upload.lane[0]`` to
+  ``u_control.core_rdata[14]``).
+- Netlist checks on the ECO's netlist: four-state reset, scan through all 15
+  chains (9,284 of 9,284 flops, chain 13 at 745), BIST (reads
+  ``ID`` 0x4b434c02, finds the planted stuck bit), gating 98.6% (9,153 of
+  9,284), no SRAM selected in idle or off-lane, idle 5.5% and one-lane
+  29.2% (cells) and 27.2% (total) of full load; each fault case fails as it
+  must.
+- Workloads (sign-off ``power`` and ``ir``, typical corner): top 170.43,
+  150.62 and 155.46 mW (full, idle, one-lane; each lane counted at its
+  full-load 36.85 mW), drops 0.807%/0.719%, 0.520%/0.454%,
+  0.579%/0.485%; combined lane and top drop at 1.25 times full load 1.10%
+  (VDD) and 0.97% (VSS); whole block 170.43, 5.12 and 48.00 mW.
+- TM2.bR on the GDS, the IR map, the 1.1 hand-off views with
+  ``eco1-handoff-check`` and its fault case, and ``eco1-stale-fault`` (E3:
+  the scan, ``ID`` and power checks each fail on a release 1.0 file).
+
+Not run yet: the clean-checkout release run (``make signoff-eco1
+SIGNOFF_FLAGS=--release``).
 
 Release 1.0 from this session's scripts
 ---------------------------------------

@@ -20,9 +20,12 @@ released top (`make top-eco1`, `eco/`, `runs/kinglet_cal_eco1.rst`). It is
 not released. A development run of `make top-eco1` at e619703 gave SIGNOFF
 PASS of `kinglet_cal-eco1` (31 checks, `--record`); the first layout before
 it had failed on the transfer flop's port skew and one antenna net, which
-e619703 and the new placement cleared. No clean-checkout release run of 1.1
-(`make signoff-eco1 SIGNOFF_FLAGS=--release`) has been made yet, so no
-release 1.1 commit is named. RTL freeze of release 1.0 is at f39df42, and
+e619703 and the new placement cleared. On that layout `make eco1-checks`
+(development run with the scripts of db067be) passed every own check of 1.1
+and its fault cases and built and checked the 1.1 hand-off views. No
+clean-checkout release run of 1.1 (`make signoff-eco1
+SIGNOFF_FLAGS=--release`) has completed yet, so no release 1.1 commit is
+named. RTL freeze of release 1.0 is at f39df42, and
 the one RTL change since (c1cf121) gives its failing test as the reason.
 
 ## Targets and results
@@ -31,17 +34,16 @@ The lane and release 1.0 columns are the sign-off runs of the release run of
 3e8a5bd (their figures equal those of the development runs of a69c8e0's
 layouts, which wrote `runs/signoff.csv`). The release 1.1 column is the
 development sign-off of the layout of e619703 (`signoff run
-signoff/kinglet_cal_eco1.toml --record`, SIGNOFF PASS, 31 checks) and, where
-marked, the netlist checks of the first 1.1 layout (8258c3c),
-which differs from it only by the transfer flop's four clock buffers and the
-routes; the lanes of release 1.1 are those of 1.0.
+signoff/kinglet_cal_eco1.toml --record`, SIGNOFF PASS, 31 checks) and the
+development run of `make eco1-checks` on that layout (scripts of db067be);
+the lanes of release 1.1 are those of 1.0.
 
 | Target | Required | Lane (1.0 and 1.1) | Top, release 1.0 | Top, release 1.1 |
 |---|---|---|---|---|
 | Setup slack, slow corner, every mode | >= 0 | +0.184 ns | +0.104 ns | +0.086 ns |
 | Hold slack, fast corner, every mode | >= 0 | +0.049 ns | +0.055 ns | +0.068 ns |
 | Static IR drop at full load | 0.3% lane, 1.3% top (1.17% aimed) | 0.070% | 0.81% VDD, 0.72% VSS | 0.81% VDD, 0.72% VSS |
-| Combined drop at 1.25 times full load | 2% | | 1.09% VDD, 0.97% VSS, lane and top added (`make power-workloads`) | not run yet |
+| Combined drop at 1.25 times full load | 2% | | 1.09% VDD, 0.97% VSS, lane and top added (`make power-workloads`) | 1.10% VDD, 0.97% VSS, lane and top added (`make eco1-power-workloads`) |
 | DRC (kit deck, no waiver), LVS | clean | clean | clean | clean |
 | Electrical (slew, capacitance, fanout) | Liberty's and the SDC's limits | met | met, worst 284.1 fF of 300 and 1.798 ns of 2.507 | met, worst 284.2 fF of 300 and 1.837 ns of 2.507 |
 | Antennas | none | none | none | none |
@@ -53,11 +55,11 @@ routes; the lanes of release 1.1 are those of 1.0.
 | Line and branch coverage | >= 90% | 100% and 98.1% | 100% and 99.2% | 100% and 99.2% |
 | Mutants caught, top bench alone (all, control) | 85%, 70% | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 | 29 of 30, 17 of 20 |
 | Gate simulation from random starts | every run passes | 24 of 24 | 24 of 24 | 24 of 24 |
-| Idle and one-lane power against full load | 15% and 40% | | 5.3% idle, 29.3% one-lane cells, 28.1% one-lane total, whole block (`make power-workloads`) | not run yet (`make eco1-power-workloads`) |
-| Flops behind clock gates (netlist checks) | >= 90% | 98.7% | 98.6% (9,136 of 9,266) | 98.6% (9,153 of 9,284), first layout |
-| No SRAM selected in idle, none off-lane in one-lane load (netlist simulation) | none | | none selected | none selected, first layout |
-| Memory BIST on the final netlist | works | | passes, and finds a planted stuck bit | passes, reads ID 0x4b434c02, first layout |
-| Scan shift on the final netlist | works | every lane chain | all 15 chains at their traced lengths | all 15 chains, chain 13 at 745, first layout |
+| Idle and one-lane power against full load | 15% and 40% | | 5.3% idle, 29.3% one-lane cells, 28.1% one-lane total, whole block (`make power-workloads`) | 5.4% idle, 29.3% one-lane cells, 28.2% one-lane total, whole block (`make eco1-power-workloads`) |
+| Flops behind clock gates (netlist checks) | >= 90% | 98.7% | 98.6% (9,136 of 9,266) | 98.6% (9,153 of 9,284) |
+| No SRAM selected in idle, none off-lane in one-lane load (netlist simulation) | none | | none selected | none selected |
+| Memory BIST on the final netlist | works | | passes, and finds a planted stuck bit | passes, reads ID 0x4b434c02, finds a planted stuck bit |
+| Scan shift on the final netlist | works | every lane chain | all 15 chains at their traced lengths | all 15 chains at their traced lengths, chain 13 at 745 |
 | ECO goals (cells added, removed, moved, resized; nets rerouted) | at most 400, 0, 0, 0; 1,060 | | | 190, 0, 0, 0; 699 |
 | Cells (synthesized, placed) | | 14,392 and 16,613 | 6,308 and 11,159 | 6,379 and 11,362 |
 | Full-load power (typical corner) | | 36.85 mW | 170.3 mW with four lanes | 170.4 mW with four lanes |
@@ -73,6 +75,19 @@ worst mode, and the flat clock tree, the netlist checks (four-state reset,
 scan shift through all 15 chains, BIST, clock gating, SRAM selects, idle and
 one-lane power), TM2.bR on the GDS and the hand-off check pass in the
 release run.
+
+In release 1.1 (development run of `make eco1-checks` on the layout of
+e619703) the top's worst setup path is `m_axis_tready` to the stream's
+output register `u_stream.m_axis_tdata[14]` (+0.086 ns; the ready group
+lost 0.018 ns against 1.0 from the load that the transfer gate adds to a
+leaf of the ready tree, review E1), and the read-multiplexer group gained
+0.018 ns (+0.760 ns, `u_upload.lane[0]` to `u_control.core_rdata[14]`,
+review E2; `make eco1-worst-paths`). Flat timing gives setup +0.006 ns (the
+same ready path, mode `func`, slow corner) and hold +0.028 ns
+(`u_control.u_clear_drop_counter` to `u_control.u_overflow_counter`, fast
+corner); the flat clock tree shows the port registers within -0.413 to
++0.430 ns of the flat mean at the slow corner. These margins are thin and
+stand as measured.
 
 ### Power and drop by workload
 
@@ -101,6 +116,15 @@ and 0.97% (VSS) against 2%. Idle standard-cell power is 5.3% of full load
 (netlist check 5.4%, limit 15%), and one-lane load is 29.3% in cells and
 28.1% in total (netlist check 29.2% and 27.2%, limit 40%). Record:
 `runs/power.rst`.
+
+Release 1.1 (`make eco1-power-workloads`, development run on the layout of
+e619703, same bench runs and lane runs): the top draws 170.43 mW at full
+load (23.04 mW in its own cells), 150.62 mW idle and 155.46 mW in one-lane
+load, with drops of 0.807%/0.719%, 0.520%/0.454% and 0.579%/0.485% (VDD/VSS).
+The whole block draws 170.43, 5.12 and 48.00 mW. The combined drop at 1.25
+times full load is 1.10% (VDD) and 0.97% (VSS); idle cells are 5.4% of full
+load (netlist check 5.5%) and one-lane load 29.3% in cells and 28.2% in
+total (netlist check 29.2% and 27.2%).
 
 ## Closed and open
 
@@ -141,15 +165,21 @@ Release 1.1, done in development:
   its own sign-off configuration (`signoff/kinglet_cal_eco1.toml`, a
   `[frozen]` table and goals), and own-check targets on the ECO's files
   (`make eco1-checks`, `make eco1-stale-fault` for review E3).
+- `make eco1-checks` on the signed-off development layout of e619703
+  (scripts of db067be): flat timing in every mode, the flat clock tree, the
+  netlist checks (four-state reset, scan through all 15 chains with chain 13
+  at 745, BIST reading 0x4b434c02, gating 98.6%, SRAM selects, idle 5.5% and
+  one-lane 29.2% / 27.2% of full load), worst paths before and after,
+  workload power and drop, the IR map, TM2.bR on the GDS, the 1.1 hand-off
+  views with their check, and every fault case, E3's included, passed.
 
 Open:
 
-- Release 1.1 has no release run yet. On the signed-off development layout
-  of e619703 the `eco1-checks` that read the sign-off folder (flat timing,
-  flat clock tree, worst paths before and after, workloads, IR map, hand-off
-  views) were not run, and the netlist checks ran on the first layout only.
-- Margins are thin in places: flat hold +0.008 ns (a reset removal path),
-  flat setup +0.022 ns, and port-register skew 446 ps of 500 ps at the top.
+- Release 1.1 has no completed clean-checkout release run.
+- Margins are thin in places: release 1.0 flat hold +0.008 ns (a reset
+  removal path) and flat setup +0.022 ns; release 1.1 flat setup +0.006 ns
+  (the ready path) and flat hold +0.028 ns; port-register skew 446 ps (1.0)
+  and 466 ps (1.1) of 500 ps at the top.
 - The top's idle and one-lane drops count every lane at its full-load
   power, since sign-off takes a lane's power only from a passing lane run,
   so they are upper bounds.
