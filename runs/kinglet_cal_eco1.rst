@@ -244,6 +244,61 @@ with the scripts of db067be, 40 minutes) ended ``eco1-checks: PASS``:
 Not run yet: the clean-checkout release run (``make signoff-eco1
 SIGNOFF_FLAGS=--release``).
 
+Surviving mutants
+-----------------
+
+Sign-off's draw on the patched design catches 29 of 30 mutants and 17 of
+20 in the control group with the top bench alone (development run of
+e619703's layout, and ``signoff run signoff/kinglet_cal_eco1.toml --only
+lock,design,bench,mutants,coverage`` on db067be, which gave the same draw,
+the same four survivors and coverage of 100% of lines and 99.2% of
+branches). No test was added for the survivors, because no behaviour that
+the specification states at a port or a macro pin changes with any of
+them. In sign-off's mutated netlist a register that is never reset keeps
+loading its data input while reset is asserted, and ``rst_n`` is held for
+at least four clock cycles. A simulation of the mutated netlist that logged
+every top output on each edge of ``clk`` and ``reg_clk``, and every macro
+pin on each macro clock edge, in all twelve bench runs (a one-off bench
+copy, not kept in the project) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Why no specified behaviour shows it
+     - Logged difference from the unmutated netlist
+   * - 103, lane 2 ``u_datapath.h_valid`` never reset
+     - Its input (``l6_valid``) is 0 while reset is asserted, so it clears
+       on the first edge inside reset. Until then it reaches only the
+       activity flag and the history write, which goes to registers held in
+       reset or is masked by ``h_legal``, already 0.
+     - none (the bench asserts ``rst_n`` 11 times while it is 1)
+   * - 94, ``u_control.exec_state`` never reset
+     - Its input (``take``) is 0 in reset, so it clears on the first edge.
+       On that edge ``core_rdata`` (not reset) may load a register value,
+       but ``reg_rdata`` loads only on a new acknowledge and ``core_ack`` is
+       reset, so no stray acknowledge, read data or access reaches the
+       register port (*Kinglet-CAL interface*, Where requests meet).
+     - none (the bench asserts ``rst_n`` three times while it is 1)
+   * - 14, ``clk_en`` missing from lane 0's ``recent_activity``
+     - Lane 0's root gate closes one cycle early after each upload clock
+       enable, so each lane 0 macro misses one clock edge while it is not
+       selected. The specification does not say when the top drops the
+       upload clock enable, so no count of those edges can be derived from
+       it.
+     - only missing edges at unselected lane 0 macros (3 in the idle run,
+       1,893 in the upload run)
+   * - 92, lane 2 state quarter other than 0 not taken as a local command
+     - The top answers state-table accesses to quarters 1 to 3 itself and
+       sends no lane command for them (*Kinglet-CAL interface*, Table
+       space), so no lane receives one. The upload run makes such accesses.
+     - none
+
+The simulation covers the bench's own stimulus and is no proof. Sign-off's
+equivalence proofs of these mutants reached no verdict in its time limit.
+Mutant 103 was set aside in release 1.0's draw; 14, 92 and 94 survived
+there too.
+
 Release 1.0 from this session's scripts
 ---------------------------------------
 

@@ -161,6 +161,10 @@ Release 1.1, done in development:
 - The patched RTL, model and bench (`eco/`): twelve runs in about 30 s,
   coverage 100% and 99.2%, mutants 29 of 30 and 17 of 20 with the top bench
   alone; review rows E1 to E5 stand with their tests (`doc/design_review.rst`).
+  The four survivors (14, 92, 94, 103) change no behaviour that the
+  specification states at a port or macro pin, as a logged simulation of
+  each showed, so no test was added for them (`runs/kinglet_cal_eco1.rst`,
+  Surviving mutants).
 - The ECO as scripted stages on the released top (`make top-eco1`), with
   its own sign-off configuration (`signoff/kinglet_cal_eco1.toml`, a
   `[frozen]` table and goals), and own-check targets on the ECO's files
