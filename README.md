@@ -40,6 +40,9 @@ the lanes of release 1.1 are those of 1.0.
 
 | Target | Required | Lane (1.0 and 1.1) | Top, release 1.0 | Top, release 1.1 |
 |---|---|---|---|---|
+| Clocks: core at the slow corner (1.08 V, 125 C), register port (asynchronous), scan shift | 118, 20 and 25 MHz, 0.25 ns setup and 50 ps hold uncertainty | core and shift met | all three met | all three met |
+| Modes signed off | functional, scan shift, memory BIST | all three | all three | all three |
+| Port budgets: samples in, stream out, pass-through in and out, register port | 3.8, 4.2, 3.0 and 3.4, 20 ns | the lane's own budgets from the top's plan, met | met (setup and hold rows) | met |
 | Setup slack, slow corner, every mode | >= 0 | +0.184 ns | +0.104 ns | +0.086 ns |
 | Hold slack, fast corner, every mode | >= 0 | +0.049 ns | +0.055 ns | +0.068 ns |
 | Static IR drop at full load | 0.3% lane, 1.3% top (1.17% aimed) | 0.070% | 0.81% VDD, 0.72% VSS | 0.81% VDD, 0.72% VSS |
@@ -47,10 +50,13 @@ the lanes of release 1.1 are those of 1.0.
 | DRC (kit deck, no waiver), LVS | clean | clean | clean | clean |
 | Electrical (slew, capacitance, fanout) | Liberty's and the SDC's limits | met | met, worst 284.1 fF of 300 and 1.798 ns of 2.507 | met, worst 284.2 fF of 300 and 1.837 ns of 2.507 |
 | Antennas | none | none | none | none |
+| Layers | lanes to TopMetal1, top signals to TopMetal1, TopMetal2 power only | signals Metal2 to Metal5, TopMetal1 power | signals Metal2 to TopMetal1, TopMetal2 power only (TM2.bR on the GDS passes) | unchanged, TM2.bR on the GDS passes |
+| Supply taps | five a rail on TopMetal2, three north and two south | | five a rail at the die edge (`make handoff-check`) | unchanged (`make eco1-handoff-check`) |
 | Outline (goal) | 1,167,000 and 6,090,000 um2 | 1,166,797 um2 | 6,089,647 um2 | 6,089,647 um2 (unchanged) |
 | Clock slew at typical | <= 150 ps | 87.0 ps | 112.5 ps | 115.7 ps |
 | Port-register skew | 500 ps with macros | 343 ps | 446 ps | 466 ps |
 | Burst of 2,048 samples | 512 cycles | 512 (`bench_burst_cycles`) | 512 | 512 |
+| Same strip and cell four cycles later (single-cell mode, four-strip region) | state closes within 4 cycles | | `test=single_cell` passes (regions of 4 to 7 strips, 2,048 results checked) | passes |
 | Input to output latency | <= 14 cycles | 11 | 11 | 11 |
 | Line and branch coverage | >= 90% | 100% and 98.1% | 100% and 99.2% | 100% and 99.2% |
 | Mutants caught, top bench alone (all, control) | 85%, 70% | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 | 29 of 30, 17 of 20 |
