@@ -310,3 +310,9 @@ base flow, and its ``6_eco_routed.odb``, both electrical passes' databases,
 release run of 3e8a5bd bit for bit (the SPEF differs in its header). Later
 changes to the shared scripts act only when a later ECO sets
 ``TOP_ECO_HELD``.
+
+The own checks of release 1.0 (the list that ``make signoff`` runs, from
+flat timing to ``top-ir-map``) ran again with the scripts of db067be on the
+release 1.0 layouts of the development build and passed, every fault case
+included, with the figures of the release run (flat setup +0.022 ns, flat
+hold +0.008 ns).
