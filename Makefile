@@ -75,8 +75,9 @@ signoff:
 
 # Release 1.1 from a clean checkout: both levels of release 1.0 and its
 # sign-off, the ECO on the released top, sign-off of the ECO'd top, the
-# workloads of release 1.0 (which the stale-file fault of release 1.1
-# reads), every own check of release 1.1 and its hand-off views. It passes
+# netlist power check and workloads of release 1.0 (whose table needs the
+# first and whose runs the stale-file fault of release 1.1 reads), every own
+# check of release 1.1 and its hand-off views. It passes
 # only on SIGNOFF PASS of the lane, of release 1.0's top and of the ECO'd top.
 .PHONY: signoff-eco1 signoff-top signoff-top-eco1
 signoff-eco1:
@@ -84,6 +85,7 @@ signoff-eco1:
 	@mkdir -p $(BUILD)/signoff
 	$(MAKE) -j2 signoff-lane top-eco1
 	$(MAKE) -j2 signoff-top signoff-top-eco1 SIGNOFF_JOBS=7
+	$(MAKE) netlist-power
 	$(MAKE) power-workloads
 	$(MAKE) -k eco1-checks
 	tail -n 1 $(BUILD)/signoff/kcal_lane.log | grep -q "^SIGNOFF PASS"
