@@ -241,8 +241,8 @@ with the scripts of db067be, 40 minutes) ended ``eco1-checks: PASS``:
   ``eco1-handoff-check`` and its fault case, and ``eco1-stale-fault`` (E3:
   the scan, ``ID`` and power checks each fail on a release 1.0 file).
 
-Not run yet: the clean-checkout release run (``make signoff-eco1
-SIGNOFF_FLAGS=--release``).
+The release run of 86fe124 (``runs/release_1_1.rst``) rebuilt this layout
+bit for bit and repeated every figure above.
 
 Surviving mutants
 -----------------

@@ -16,16 +16,17 @@ BIST, resets and clock gating.
 **Status.** Release 1.0 is commit 3e8a5bd, signed off by a clean-checkout
 release run (`runs/release_1_0.rst`). Release 1.1 adds the register
 `BURST_COUNT` and the identification 0x4b434c02 as a functional ECO on the
-released top (`make top-eco1`, `eco/`, `runs/kinglet_cal_eco1.rst`). It is
-not released. A development run of `make top-eco1` at e619703 gave SIGNOFF
-PASS of `kinglet_cal-eco1` (31 checks, `--record`); the first layout before
-it had failed on the transfer flop's port skew and one antenna net, which
-e619703 and the new placement cleared. On that layout `make eco1-checks`
-(development run with the scripts of db067be) passed every own check of 1.1
-and its fault cases and built and checked the 1.1 hand-off views. No
-clean-checkout release run of 1.1 (`make signoff-eco1
-SIGNOFF_FLAGS=--release`) has completed yet, so no release 1.1 commit is
-named. RTL freeze of release 1.0 is at f39df42, and
+released top (`make top-eco1`, `eco/`, `runs/kinglet_cal_eco1.rst`).
+Release 1.1 is commit 86fe124 (`runs/release_1_1.rst`). `make signoff-eco1
+SIGNOFF_FLAGS=--release` on a clean clone of db067be built both levels,
+release 1.0's top and the ECO of 1.1 from an empty build folder and gave
+SIGNOFF PASS of `kcal_lane`, `kinglet_cal` and `kinglet_cal-eco1`, then
+stopped at release 1.0's workload table, which needs a netlist check that
+the target did not run. 86fe124 adds that check to the target and changes
+no stage input. In the same clone it kept every built stage, signed off all
+three again with `--release` (SIGNOFF PASS) and passed every own check of
+1.1, its fault cases and hand-off views. No run of 86fe124 from an empty
+build folder has completed. RTL freeze of release 1.0 is at f39df42, and
 the one RTL change since (c1cf121) gives its failing test as the reason.
 
 ## Targets and results
@@ -33,10 +34,12 @@ the one RTL change since (c1cf121) gives its failing test as the reason.
 The lane and release 1.0 columns are the sign-off runs of the release run of
 3e8a5bd (their figures equal those of the development runs of a69c8e0's
 layouts, which wrote `runs/signoff.csv`). The release 1.1 column is the
-development sign-off of the layout of e619703 (`signoff run
-signoff/kinglet_cal_eco1.toml --record`, SIGNOFF PASS, 31 checks) and the
-development run of `make eco1-checks` on that layout (scripts of db067be);
-the lanes of release 1.1 are those of 1.0.
+release run of 86fe124 (SIGNOFF PASS of `kinglet_cal-eco1`, 32 checks, and
+`make eco1-checks`), whose figures equal those of the development sign-off
+of the same layout (e619703, `--record`) and of the development run of
+`make eco1-checks`; the lanes of release 1.1 are those of 1.0. With the
+installed sign-off (1.6d), release 1.0's top reads 17 of 20 control mutants
+in the same run (mutant 103 is no longer set aside).
 
 | Target | Required | Lane (1.0 and 1.1) | Top, release 1.0 | Top, release 1.1 |
 |---|---|---|---|---|
@@ -82,8 +85,8 @@ scan shift through all 15 chains, BIST, clock gating, SRAM selects, idle and
 one-lane power), TM2.bR on the GDS and the hand-off check pass in the
 release run.
 
-In release 1.1 (development run of `make eco1-checks` on the layout of
-e619703) the top's worst setup path is `m_axis_tready` to the stream's
+In release 1.1 (`make eco1-checks` in the release run of 86fe124, equal to
+the development run on the layout of e619703) the top's worst setup path is `m_axis_tready` to the stream's
 output register `u_stream.m_axis_tdata[14]` (+0.086 ns; the ready group
 lost 0.018 ns against 1.0 from the load that the transfer gate adds to a
 leaf of the ready tree, review E1), and the read-multiplexer group gained
@@ -123,8 +126,8 @@ and 0.97% (VSS) against 2%. Idle standard-cell power is 5.3% of full load
 28.1% in total (netlist check 29.2% and 27.2%, limit 40%). Record:
 `runs/power.rst`.
 
-Release 1.1 (`make eco1-power-workloads`, development run on the layout of
-e619703, same bench runs and lane runs): the top draws 170.43 mW at full
+Release 1.1 (`make eco1-power-workloads` in the release run of 86fe124,
+equal to the development run; same bench runs and lane runs): the top draws 170.43 mW at full
 load (23.04 mW in its own cells), 150.62 mW idle and 155.46 mW in one-lane
 load, with drops of 0.807%/0.719%, 0.520%/0.454% and 0.579%/0.485% (VDD/VSS).
 The whole block draws 170.43, 5.12 and 48.00 mW. The combined drop at 1.25
@@ -162,7 +165,7 @@ Closed since ef729dd:
   (`make handoff`, constraints one file a mode and corner), and integration
   notes (`doc/integration.rst`).
 
-Release 1.1, done in development:
+Release 1.1, done:
 
 - The patched RTL, model and bench (`eco/`): twelve runs in about 30 s,
   coverage 100% and 99.2%, mutants 29 of 30 and 17 of 20 with the top bench
@@ -182,10 +185,18 @@ Release 1.1, done in development:
   one-lane 29.2% / 27.2% of full load), worst paths before and after,
   workload power and drop, the IR map, TM2.bR on the GDS, the 1.1 hand-off
   views with their check, and every fault case, E3's included, passed.
+- The release run of 86fe124 (`runs/release_1_1.rst`): SIGNOFF PASS of
+  `kcal_lane`, `kinglet_cal` and `kinglet_cal-eco1` with `--release`, and
+  every own check of 1.1 with the same figures. Release 1.0's top ECO
+  rebuilt bit for bit in it, and so did the ECO of 1.1 against the
+  development layout.
 
 Open:
 
-- Release 1.1 has no completed clean-checkout release run.
+- Release 1.1's layouts were built from an empty build folder at db067be,
+  and its sign-offs and checks ran at 86fe124 on those stages in the same
+  clone (86fe124 changes only the release target). A run of 86fe124 from
+  an empty build folder has not completed.
 - Margins are thin in places: release 1.0 flat hold +0.008 ns (a reset
   removal path) and flat setup +0.022 ns; release 1.1 flat setup +0.006 ns
   (the ready path) and flat hold +0.028 ns; port-register skew 446 ps (1.0)
