@@ -244,6 +244,21 @@ with the scripts of db067be, 40 minutes) ended ``eco1-checks: PASS``:
 The release run of 86fe124 (``runs/release_1_1.rst``) rebuilt this layout
 bit for bit and repeated every figure above.
 
+Layout of the ECO
+-----------------
+
+.. image:: kinglet_cal_eco1.png
+
+The spine of the ECO'd top with the placed cells by unit (as in
+``kinglet_cal_place.png``) and, in black and drawn at least 5 pixels wide,
+the 203 cells that release 1.0's final database does not hold, fill
+excluded: the 190 cells that sign-off counts as added and 13 antenna
+diodes. The counter sits east of the register file (green), the transfer
+flop and its clock buffers beside the stream's output register (cyan), and
+the read-multiplexer terms and ``ID`` bits in the register file. Made by
+``make runs/kinglet_cal_eco1.png`` from the development layout, which
+equals the release run's.
+
 Surviving mutants
 -----------------
 

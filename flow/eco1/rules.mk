@@ -76,3 +76,10 @@ eco1-edit: $(TOP_STAMPS)/eco.done $(ECO1_STAMPS)/synth.done
 
 .PHONY: top-eco1 eco1-edit
 top-eco1: $(ECO1_STAMPS)/eco.done
+
+# Picture of the ECO'd top, the new cells in black over the released ones
+runs/kinglet_cal_eco1.png: $(ECO1_STAMPS)/eco.done flow/top/picture.tcl flow/top/picture.py
+	$(TOP_ORFS_ECO1) run RUN_SCRIPT=flow/top/picture.tcl RUN_LOG_NAME_STEM=picture_eco1 \
+	  TOP_PICTURE=eco TOP_PICTURE_STAGE=6_final TOP_PICTURE_RELEASED=$(TOP_ECO_RESULTS)/6_final.odb \
+	  TOP_PICTURE_DATA=$(ECO1_WORK)/picture_eco1.txt
+	python3 flow/top/picture.py $(ECO1_WORK)/picture_eco1.txt $@ 1200

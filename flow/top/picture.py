@@ -19,6 +19,7 @@ UNIT_COLOURS = {
     "other": (120, 120, 120),
 }
 BACKGROUND = (255, 255, 255)
+NEW_CELL = (0, 0, 0)
 LANE = (205, 205, 215)
 OUTLINE = (0, 0, 0)
 
@@ -127,7 +128,17 @@ def main(data_path, png_path, width):
                                       for lane in lanes):
                     panel.fill(box, colour)
         for unit, box in cells:
-            panel.fill(box, UNIT_COLOURS.get(unit, UNIT_COLOURS["other"]))
+            if unit != "new":
+                panel.fill(box, UNIT_COLOURS.get(unit, UNIT_COLOURS["other"]))
+
+        # Draw an ECO's new cells last and at least 5 pixels wide
+        margin = 2.5 * scale
+        for unit, box in cells:
+            if unit == "new":
+                middle_x, middle_y = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+                half_x = max((box[2] - box[0]) / 2, margin)
+                half_y = max((box[3] - box[1]) / 2, margin)
+                panel.fill((middle_x - half_x, middle_y - half_y, middle_x + half_x, middle_y + half_y), NEW_CELL)
         for lane in lanes:
             panel.frame(lane, OUTLINE)
         panel.frame(die, OUTLINE)

@@ -18,11 +18,22 @@ foreach inst [$block getInsts] {
   }
 }
 
-if {$kind eq "place"} {
+# Released cells, to mark the ones that an ECO added
+set released {}
+if {$kind eq "eco"} {
+  set released_db [odb::dbDatabase_create]
+  odb::read_db $released_db $::env(TOP_PICTURE_RELEASED)
+  foreach inst [[[$released_db getChip] getBlock] getInsts] {
+    dict set released [$inst getName] 1
+  }
+  puts "picture: [dict size $released] released cells"
+}
+
+if {$kind eq "place" || $kind eq "eco"} {
   # Cells by unit: the first level of their name, or the pass-through
   # stage they belong to
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+    if {[[$inst getMaster] isBlock] || ![$inst isPlaced] || [[$inst getMaster] getType] eq "CORE_SPACER"} {
       continue
     }
     set name [$inst getName]
@@ -33,6 +44,9 @@ if {$kind eq "place"} {
       set unit stage2
     } else {
       regexp {^(u_[a-z]+)\.} $name -> unit
+    }
+    if {$kind eq "eco" && ![dict exists $released $name]} {
+      set unit new
     }
     set box [$inst getBBox]
     puts $out "cell $unit [expr {[$box xMin] / $dbu}] [expr {[$box yMin] / $dbu}] [expr {[$box xMax] / $dbu}] [expr {[$box yMax] / $dbu}]"
