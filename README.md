@@ -189,7 +189,8 @@ Release 1.1, done:
   `kcal_lane`, `kinglet_cal` and `kinglet_cal-eco1` with `--release`, and
   every own check of 1.1 with the same figures. Release 1.0's top ECO
   rebuilt bit for bit in it, and so did the ECO of 1.1 against the
-  development layout.
+  development layout. The ECO's new cells are drawn over the released
+  placement in `runs/kinglet_cal_eco1.png`.
 
 Open:
 
