@@ -865,6 +865,11 @@ same layout with the scripts of db067be) gave:
    * - Flat hold, fast corner, worst mode
      - +0.008 ns
      - +0.028 ns, between two register-file counters
+   * - ``rst_n`` recovery at the core reset synchronizer, slow
+     - +3.44 ns
+     - +2.74 ns; the ECO adds a load on ``rst_n``'s input buffer
+       (*Release 1.1 ECO on the released top*, section "Reset input after
+       the ECO")
    * - Port registers of ``clk`` against the flat mean, slow
      - -0.407 to +0.381 ns
      - -0.413 to +0.430 ns

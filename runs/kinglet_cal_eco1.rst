@@ -205,7 +205,7 @@ with the scripts of db067be, 40 minutes) ended ``eco1-checks: PASS``:
   (``u_control.u_clear_drop_counter.value[12]`` to
   ``u_control.u_overflow_counter.value[9]``; release 1.0's worst, the core
   reset's removal at ``u_core_reset.chain[1]`` at +0.008 ns, is no longer
-  among the worst paths; the cause was not traced).
+  among the worst paths; cause below, under "Reset input after the ECO").
 - Flat clock tree, slow and fast: pass; port registers of ``clk`` at -0.413
   to +0.430 ns (slow) and -0.168 to +0.169 ns (fast) of the flat mean,
   every SRAM clocked before its read registers; its fault case fails as it
@@ -243,6 +243,41 @@ with the scripts of db067be, 40 minutes) ended ``eco1-checks: PASS``:
 
 The release run of 86fe124 (``runs/release_1_1.rst``) rebuilt this layout
 bit for bit and repeated every figure above.
+
+Reset input after the ECO
+-------------------------
+
+Read from the flat timing logs of release 1.0's ECO and of this layout
+(``build/checks/flat_func_*.log`` and ``build/eco1/checks/flat_func_*.log``
+of the development runs above) and from both final netlists. Patched
+synthesis folded the core reset multiplexer (``rst_n`` in test mode, the
+synchronizer's ``u_core_reset.chain[1]`` otherwise) into the burst
+counter's clock-gate enable. The edit copies that enable cone cell by cell,
+so five of the 190 added cells (``eco1__7329_`` to ``eco1__7332_`` and
+the inverter ``eco1__7334_``) are a second copy of that multiplexer, and it
+takes ``rst_n`` from the net below
+its input buffer (edit log: ``rst_n taken from net1438``). That net is the
+output of the released ``input1439`` (``sg13g2_buf_1``). In 1.0 it drove
+only ``place5629``. Now it also runs to the counter east of the register
+file:
+
+===========================================  ==============  ==============
+Figure (flat timing, mode ``func``)          Release 1.0     Release 1.1
+===========================================  ==============  ==============
+``input1439`` load, slow corner              0.02 pF         0.14 pF
+``input1439`` output slew, slow corner       0.16 ns         0.90 ns
+``input1439`` delay, slow / fast             0.32 / 0.10 ns  0.83 / 0.24 ns
+``place5629`` delay, slow / fast             0.17 / 0.06 ns  0.36 / 0.12 ns
+Removal at ``u_core_reset.chain[1]``, fast   +0.01 ns        +0.19 ns
+Recovery at ``u_core_reset.chain[0]``, slow  +3.44 ns        +2.74 ns
+===========================================  ==============  ==============
+
+The core reset's removal path therefore left the list of worst hold paths.
+The slew stays under its library limit; sign-off's ``electrical`` passed,
+and its worst slew pin is ``_9129_/A2`` at 1.84 of 2.51 ns. A smaller edit
+would have driven the enable from the existing multiplexer's output
+instead of copying it. This is listed as a weakness of the edit script, not
+changed: the layout is signed off and the release run rebuilds it.
 
 Layout of the ECO
 -----------------

@@ -202,6 +202,14 @@ Open:
   removal path) and flat setup +0.022 ns; release 1.1 flat setup +0.006 ns
   (the ready path) and flat hold +0.028 ns; port-register skew 446 ps (1.0)
   and 466 ps (1.1) of 500 ps at the top.
+- The 1.1 edit copies the core reset multiplexer that patched synthesis
+  folded into the counter's clock-gate enable (five cells) and feeds it
+  from `rst_n`'s input buffer, a `sg13g2_buf_1` that now drives a wire to
+  the counter: `rst_n` recovery at the core reset synchronizer +2.74 ns
+  (1.0: +3.44 ns), and the reset's removal path left the worst hold paths.
+  The enable could have been driven from the existing multiplexer. This is
+  left as it is in the signed-off layout (`runs/kinglet_cal_eco1.rst`,
+  Reset input after the ECO).
 - The top's idle and one-lane drops count every lane at its full-load
   power, since sign-off takes a lane's power only from a passing lane run,
   so they are upper bounds.
