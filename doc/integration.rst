@@ -884,7 +884,7 @@ same layout with the scripts of db067be) gave:
      - 5.5% and 29.2%
 
 The 1.1 views were built by ``make eco1-handoff`` and passed
-``make eco1-handoff-check`` in that run. The release run of 86fe124
+``make eco1-handoff-check`` in that run. The release run of e3ceb1a
 (``make signoff-eco1 SIGNOFF_FLAGS=--release``, ``runs/release_1_1.rst``)
 gave SIGNOFF PASS of ``kinglet_cal-eco1`` and the same figures in every
 sign-off and own check. Take the 1.1 views from ``build/eco1/handoff/`` of

@@ -1,20 +1,57 @@
 Release 1.1
 ===========
 
-Release 1.1 is commit 86fe124. It adds ``BURST_COUNT`` and ``ID``
+Release 1.1 is commit e3ceb1a. It adds ``BURST_COUNT`` and ``ID``
 0x4b434c02 as a functional ECO on the routed top of release 1.0.
 
 How it was built
 ----------------
 
-A clean clone of db067be, with ``build/`` a link to an empty folder, ran::
+A clean clone of e3ceb1a, with ``build/`` a link to an empty folder, ran::
 
     make signoff-eco1 SIGNOFF_FLAGS=--release
 
-from 01:47 to 05:22 (8 threads for each flow). It built the lane from RTL
-to its ECO'd GDS and views (to 02:11), the lane's sign-off beside the top's
+on 2026-12-27 from 07:42 to 11:31 (8 threads for each flow) and exited 0.
+It built the lane from RTL to its ECO'd GDS and views (to 08:04), the
+lane's sign-off beside the top's base flow (lane SIGNOFF PASS at 08:13, top
+base to 08:57), release 1.0's top ECO (to 09:39) and the ECO of release
+1.1 (to 10:28). It then signed off the lane and both tops with
+``--release``, all three SIGNOFF PASS (10:38), ran release 1.0's netlist
+power check and workloads (to 10:56) and every own check of release 1.1
+with its fault cases and hand-off views (``eco1-checks: PASS``, 11:31).
+The target's last step requires SIGNOFF PASS as the last line of each of
+the three sign-off logs. Nine antenna routing rounds stalled and were
+stopped after 900 s without output and routed again with the next seed
+(``route_watch.sh``): rounds 0_0 to 0_3, 1_0 and 1_1 of release 1.0's top
+ECO and 0_0 to 0_2 of the ECO of 1.1. The clean run of db067be shows the
+same nine, so at least 135 of the run's 229 minutes are spent waiting on
+stalled rounds; the watch's limit was not changed, since the layouts
+depend on which rounds are routed again.
+
+The databases equal those of the earlier runs bit for bit: the lane's
+``6_final.v`` and ``6_final.def`` at both stages and release 1.0's top ECO
+(``6_eco_routed.odb``, ``6_1_fill.odb``, ``6_final.def``, ``6_final.v``)
+against the release run of 3e8a5bd, and the ECO of release 1.1
+(``6_eco_routed.odb``, ``6_1_fill.odb``, ``6_final.def``, ``6_final.v``)
+against the development layout of e619703 that ``runs/signoff.csv``
+records. The GDS files differ in their digests only, since a stream carries
+its date, and so does the lane's ODB, which the workload tables name by
+digest. Every figure of the three sign-off reports equals that of the
+earlier release run below, and so do the flat timing logs, the worst-path
+tables, the clock-tree logs, the TM2.bR log and both workload tables apart
+from that lane digest.
+
+Earlier runs
+------------
+
+Commit e3ceb1a differs from 86fe124 in records, the README, the integration notes
+and the layout picture and its make target only; from db067be it differs
+also in the release target (below). Neither changes a stage input.
+
+A clean clone of db067be ran the same command on 2026-12-26 from 01:47 to
+05:22. It built the lane (to 02:11), the lane's sign-off beside the top's
 base flow (02:11 to 03:12), release 1.0's top ECO (to 03:51) and the ECO of
-release 1.1 (to 04:55), and then signed off the lane and both tops with
+release 1.1 (to 04:55), and signed off the lane and both tops with
 ``--release``, all three SIGNOFF PASS. The recipe then stopped at release
 1.0's workload table, which reads release 1.0's netlist power check, and
 ``make signoff-eco1`` had not run that check::
@@ -26,23 +63,13 @@ In the development build that log was left from an earlier ``make
 signoff``, so the gap did not show there. Commit 86fe124 runs
 ``netlist-power`` ahead of the workloads in ``make signoff-eco1`` and
 changes nothing else. It was pulled into the same clone, and the same
-command ran again from 05:27 to 06:50 and passed. Every stage of both levels and
-of both ECOs was kept, since the build stages rerun only when the content
-of their inputs changes and 86fe124 changes none of them. The second run
-signed off the lane and both tops again with ``--release``, ran release
-1.0's netlist power check and workloads, and every own check of release
-1.1 with its fault cases and hand-off views. So the layouts come from a
-clean checkout of db067be, and the sign-offs and checks from 86fe124 on
-them. No run of 86fe124 from an empty build folder was made, because it
-needs about four and a half hours.
-
-The databases of both levels equal those of the development build. The
-lane's ``6_final.v`` and ``6_final.def`` and release 1.0's top ECO
-(``6_eco_routed.odb``, ``6_1_fill.odb``, ``6_final.def``, ``6_final.v``)
-equal those of the release run of 3e8a5bd bit for bit, and the ECO of
-release 1.1 (``6_1_fill.odb``, ``6_final.def``, ``6_final.v``) equals the
-development layout of e619703 that ``runs/signoff.csv`` records. The GDS
-files differ in their digests only, since a stream carries its date.
+command ran again from 05:27 to 06:50 and passed on the stages already
+built: SIGNOFF PASS of all three with ``--release``, release 1.0's
+netlist power check and workloads, and every own check of release 1.1. A
+clean clone of 86fe124 started at 05:57 was stopped during release 1.0's
+ECO because it could not end within that session; nothing of it is
+recorded. The release run of e3ceb1a above is the first run of the fixed
+target from an empty build folder.
 
 Sign-off
 --------
@@ -51,7 +78,7 @@ Sign-off
    :header-rows: 1
 
    * - Configuration
-     - Verdict (both runs)
+     - Verdict (every run above)
      - Passed
      - Not applicable
    * - ``kcal_lane``
@@ -67,7 +94,8 @@ Sign-off
      - 32
      - ``rebuilt``, ``faults``
 
-Every run passed ``record`` against ``runs/signoff.csv``.
+Every run passed ``record`` against ``runs/signoff.csv``. The figures below
+are those of the release run of e3ceb1a.
 
 .. list-table::
    :header-rows: 1
@@ -113,7 +141,7 @@ both releases (``runs/kinglet_cal_eco1.rst``, Surviving mutants).
 Own checks
 ----------
 
-``make -k eco1-checks`` in the second run ended ``eco1-checks: PASS``, and
+``make -k eco1-checks`` in the release run ended ``eco1-checks: PASS``, and
 every figure equals that of the development run on the layout of e619703
 (``runs/kinglet_cal_eco1.rst``, Own checks on the signed-off layout; the
 workload tables differ in the databases' digests only).
@@ -163,7 +191,6 @@ and equal those of release 1.0's own release run (combined drop 1.09% and
 What was not run
 ----------------
 
-- No run of 86fe124 started from an empty build folder (see above).
 - The typical corner was not timed flat, and no chip grid, dynamic drop or
   electromigration was analysed (*Kinglet-CAL integration notes*, What was
   not run).

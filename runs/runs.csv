@@ -40,4 +40,5 @@ top-dev-two-pass,kinglet_cal,signoff,a69c8e0,0.104,0,0.055,,0,192390,"second ele
 release-1.0,both,signoff,3e8a5bd,0.104,0,0.055,,0,192390,"make signoff SIGNOFF_FLAGS=--release on a clean clone in 130 minutes: SIGNOFF PASS kcal_lane (30 checks, setup +0.184, hold +0.049) and kinglet_cal (31 checks, record included); every own check and fault case, the workload table and the hand-off check pass; figures equal the development runs of a69c8e0's layouts (runs/release_1_0.rst)"
 top-eco1-dev-1,kinglet_cal-eco1,signoff,8258c3c,0.084,0,0.071,,0,195050,"first 1.1 layout (counter east of the register file), development signoff --record: 29 checks pass, FAIL on clocks (transfer flop port skew 0.669 ns of 0.5) and antenna (released net5183, ratio 217); 186 cells added, 0 removed/moved/resized, 677 nets rerouted; IR 0.81%/0.72%, 170.4 mW; netlist checks, TM2.bR and the stale-file fault pass (runs/kinglet_cal_eco1.rst)"
 top-eco1-dev-2,kinglet_cal-eco1,signoff,e619703,0.086,0,0.068,,0,195086,"transfer flop clock delayed into the port window; development signoff --record: SIGNOFF PASS (31 checks), port skew 466 ps, 190 cells added, 0 removed/moved/resized, 699 nets rerouted, IR 0.81%/0.72%, 170.4 mW; make eco1-checks on this layout (scripts of db067be) passed every check and fault case: flat setup +0.006 ns, flat hold +0.028 ns, combined drop 1.10%/0.97%"
-release-1.1,kinglet_cal-eco1,signoff,86fe124,0.086,0,0.068,,0,195086,"make signoff-eco1 SIGNOFF_FLAGS=--release: a clean clone of db067be built every stage from an empty build folder and gave SIGNOFF PASS of kcal_lane, kinglet_cal and kinglet_cal-eco1, then stopped at release 1.0's workload table (netlist power log missing); 86fe124 (release target only) in the same clone, every stage kept: SIGNOFF PASS of all three again and eco1-checks PASS, figures equal the development runs (runs/release_1_1.rst)"
+release-1.1-db067be,kinglet_cal-eco1,signoff,86fe124,0.086,0,0.068,,0,195086,"make signoff-eco1 SIGNOFF_FLAGS=--release: a clean clone of db067be built every stage from an empty build folder and gave SIGNOFF PASS of kcal_lane, kinglet_cal and kinglet_cal-eco1, then stopped at release 1.0's workload table (netlist power log missing); 86fe124 (release target only) in the same clone, every stage kept: SIGNOFF PASS of all three again and eco1-checks PASS, figures equal the development runs (runs/release_1_1.rst)"
+release-1.1,both,signoff,e3ceb1a,0.086,0,0.068,,0,195086,"make signoff-eco1 SIGNOFF_FLAGS=--release on a clean clone, build folder empty, 229 minutes: SIGNOFF PASS kcal_lane (30), kinglet_cal (31) and kinglet_cal-eco1 (32, record included); 1.0 netlist power and workloads; eco1-checks PASS; databases bit for bit those of the earlier runs, every figure equal (runs/release_1_1.rst)"

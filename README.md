@@ -17,16 +17,13 @@ BIST, resets and clock gating.
 release run (`runs/release_1_0.rst`). Release 1.1 adds the register
 `BURST_COUNT` and the identification 0x4b434c02 as a functional ECO on the
 released top (`make top-eco1`, `eco/`, `runs/kinglet_cal_eco1.rst`).
-Release 1.1 is commit 86fe124 (`runs/release_1_1.rst`). `make signoff-eco1
-SIGNOFF_FLAGS=--release` on a clean clone of db067be built both levels,
-release 1.0's top and the ECO of 1.1 from an empty build folder and gave
-SIGNOFF PASS of `kcal_lane`, `kinglet_cal` and `kinglet_cal-eco1`, then
-stopped at release 1.0's workload table, which needs a netlist check that
-the target did not run. 86fe124 adds that check to the target and changes
-no stage input. In the same clone it kept every built stage, signed off all
-three again with `--release` (SIGNOFF PASS) and passed every own check of
-1.1, its fault cases and hand-off views. No run of 86fe124 from an empty
-build folder has completed. RTL freeze of release 1.0 is at f39df42, and
+Release 1.1 is commit e3ceb1a, signed off by a clean-checkout release run
+(`runs/release_1_1.rst`): `make signoff-eco1 SIGNOFF_FLAGS=--release` on a
+clean clone with an empty build folder built the lane, release 1.0's top and
+its ECO, and the ECO of 1.1, gave SIGNOFF PASS of `kcal_lane`,
+`kinglet_cal` and `kinglet_cal-eco1` with `--release`, and passed every
+own check of 1.1, its fault cases and hand-off views, in 229 minutes.
+RTL freeze of release 1.0 is at f39df42, and
 the one RTL change since (c1cf121) gives its failing test as the reason.
 
 ## Targets and results
@@ -34,7 +31,7 @@ the one RTL change since (c1cf121) gives its failing test as the reason.
 The lane and release 1.0 columns are the sign-off runs of the release run of
 3e8a5bd (their figures equal those of the development runs of a69c8e0's
 layouts, which wrote `runs/signoff.csv`). The release 1.1 column is the
-release run of 86fe124 (SIGNOFF PASS of `kinglet_cal-eco1`, 32 checks, and
+release run of e3ceb1a (SIGNOFF PASS of `kinglet_cal-eco1`, 32 checks, and
 `make eco1-checks`), whose figures equal those of the development sign-off
 of the same layout (e619703, `--record`) and of the development run of
 `make eco1-checks`; the lanes of release 1.1 are those of 1.0. With the
@@ -85,7 +82,7 @@ scan shift through all 15 chains, BIST, clock gating, SRAM selects, idle and
 one-lane power), TM2.bR on the GDS and the hand-off check pass in the
 release run.
 
-In release 1.1 (`make eco1-checks` in the release run of 86fe124, equal to
+In release 1.1 (`make eco1-checks` in the release run of e3ceb1a, equal to
 the development run on the layout of e619703) the top's worst setup path is `m_axis_tready` to the stream's
 output register `u_stream.m_axis_tdata[14]` (+0.086 ns; the ready group
 lost 0.018 ns against 1.0 from the load that the transfer gate adds to a
@@ -126,7 +123,7 @@ and 0.97% (VSS) against 2%. Idle standard-cell power is 5.3% of full load
 28.1% in total (netlist check 29.2% and 27.2%, limit 40%). Record:
 `runs/power.rst`.
 
-Release 1.1 (`make eco1-power-workloads` in the release run of 86fe124,
+Release 1.1 (`make eco1-power-workloads` in the release run of e3ceb1a,
 equal to the development run; same bench runs and lane runs): the top draws 170.43 mW at full
 load (23.04 mW in its own cells), 150.62 mW idle and 155.46 mW in one-lane
 load, with drops of 0.807%/0.719%, 0.520%/0.454% and 0.579%/0.485% (VDD/VSS).
@@ -185,19 +182,20 @@ Release 1.1, done:
   one-lane 29.2% / 27.2% of full load), worst paths before and after,
   workload power and drop, the IR map, TM2.bR on the GDS, the 1.1 hand-off
   views with their check, and every fault case, E3's included, passed.
-- The release run of 86fe124 (`runs/release_1_1.rst`): SIGNOFF PASS of
-  `kcal_lane`, `kinglet_cal` and `kinglet_cal-eco1` with `--release`, and
-  every own check of 1.1 with the same figures. Release 1.0's top ECO
-  rebuilt bit for bit in it, and so did the ECO of 1.1 against the
-  development layout. The ECO's new cells are drawn over the released
-  placement in `runs/kinglet_cal_eco1.png`.
+- The release run of e3ceb1a (`runs/release_1_1.rst`): from an empty build
+  folder, SIGNOFF PASS of `kcal_lane`, `kinglet_cal` and `kinglet_cal-eco1`
+  with `--release`, and every own check of 1.1 with the same figures.
+  Release 1.0's top ECO rebuilt bit for bit in it, and so did the ECO of
+  1.1 against the development layout. An earlier clean run of db067be
+  stopped at a check that the release target did not run; 86fe124 fixed
+  the target. The ECO's new cells are drawn over the released placement in
+  `runs/kinglet_cal_eco1.png`.
 
 Open:
 
-- Release 1.1's layouts were built from an empty build folder at db067be,
-  and its sign-offs and checks ran at 86fe124 on those stages in the same
-  clone (86fe124 changes only the release target). A run of 86fe124 from
-  an empty build folder has not completed.
+- Nine antenna routing rounds of the two top ECOs stall in every run and
+  are routed again after the watch's 900 s, at least 135 of the release
+  run's 229 minutes.
 - Margins are thin in places: release 1.0 flat hold +0.008 ns (a reset
   removal path) and flat setup +0.022 ns; release 1.1 flat setup +0.006 ns
   (the ready path) and flat hold +0.028 ns; port-register skew 446 ps (1.0)
