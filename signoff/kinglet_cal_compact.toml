@@ -1,7 +1,7 @@
 # Kinglet-CAL top level, release 2.0 (compact outline)
 include = "signoff/kinglet_cal_compact.limits.toml"
 name = "kinglet_cal-compact"
-design = "build/eco1/src/design.json"
+design = "build/compact/src/design.json"
 
 # Lane views, from the lane's routed database. Point lane_views at another
 # folder with -D lane_views=... to judge the top against other views.
@@ -52,11 +52,11 @@ report = "$lane_report"
 # can invert one read bit, so that the BIST run sees its fail flags rise.
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-model = ["build/eco1/src/tb/kcal_sram_models.sv"]
+model = ["build/compact/src/tb/kcal_sram_models.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
-model = ["build/eco1/src/tb/kcal_sram_models.sv"]
+model = ["build/compact/src/tb/kcal_sram_models.sv"]
 
 # Scan chains
 [[inserted]]
@@ -73,8 +73,14 @@ reason = "the forwarded request enters the core domain through a two-stage synch
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_control.core_ack", "u_control.core_idle"]
-reason = "the core acknowledge and idle level enter the register-port domain through two-stage synchronizers"
+from = ["u_control.core_ack"]
+stages = 3
+reason = "the core acknowledge enters the register-port domain through two synchronizer stages and the retiming register ack_seen"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control.core_idle"]
+reason = "the core idle level enters the register-port domain through a two-stage synchronizer"
 
 [[crossing]]
 scheme = "qualified"
@@ -85,7 +91,7 @@ reason = "the held fields stay still from the request until its acknowledge, and
 [[crossing]]
 scheme = "qualified"
 from = ["u_control.core_rdata"]
-gated_by = ["u_regport.u_ack_sync.stage2"]
+gated_by = ["u_regport.ack_seen"]
 reason = "the core read data is held with the acknowledge, and reg_rdata takes it only on the synchronized acknowledge"
 
 [[crossing]]
@@ -96,8 +102,8 @@ reason = "each reset pin is asserted asynchronously and released through its own
 [[crossing]]
 scheme = "other"
 from = ["u_core_reset.chain"]
-to = ["u_regport.u_ack_sync.*", "u_regport.u_idle_sync.*"]
-reason = "the core reset clears the acknowledge and idle synchronizers at once, so an access that the core reset cut short is never answered. Both of their inputs are 0 when the core reset ends, so its release cannot make a stage metastable."
+to = ["u_regport.u_ack_sync.*", "u_regport.u_idle_sync.*", "u_regport.core_running"]
+reason = "the core reset clears the acknowledge and idle synchronizers and core_running at once, so an access that the core reset cut short is never answered. Each register that these clears reach through logic takes one of them alone (forward_request the idle level, reg_ack core_running), and the acknowledge stage reaches only the register ack_seen, so the port's registers never split an answer. The acknowledge and idle inputs are 0 when the core reset ends, and core_running's input is constant, so its release cannot make a stage metastable."
 
 [[crossing]]
 scheme = "static"

@@ -15,8 +15,9 @@ COMPACT_OUT := build/compact
 COMPACT_CHECKS_OUT = $(COMPACT_OUT)/checks
 COMPACT_NETLIST_OUT = $(COMPACT_OUT)/netlist_checks
 
-# Function of release 1.1: its patched sources and its ID
-COMPACT_SOURCE = $(ECO1_SRC)
+# Function of release 1.1 with the register-port answer of release 2.1: the
+# patched sources, and the ID of release 1.1
+COMPACT_SOURCE = $(COMPACT_SRC)
 COMPACT_ID := 4b434c02
 
 # Scan chain lengths of the 2.0 build, chain 0 first. The lane's chains keep

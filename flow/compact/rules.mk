@@ -9,10 +9,34 @@ COMPACT_LANE_RESULTS := $(COMPACT_LANE_WORK)/results/ihp-sg13g2/kcal_lane
 COMPACT_TOP_RESULTS := $(COMPACT_TOP_WORK)/results/ihp-sg13g2/kinglet_cal
 COMPACT_SPARES := flow/spares/spares.tcl
 
+# Sources of the compact top: release 1.1's patched copy with the patches in
+# eco/2.1 (release 2.1, register-port answer) on top
+COMPACT_SRC := build/compact/src
+COMPACT_STAMPS := build/compact/stamps
+COMPACT_PATCHES := $(sort $(wildcard eco/2.1/*.patch))
+COMPACT_SOURCE_INPUTS = $(COMPACT_PATCHES) $(ECO1_SOURCE_INPUTS)
+COMPACT_RTL = $(subst rtl/,$(COMPACT_SRC)/rtl/,$(TOP_RTL_FILES))
+
+$(COMPACT_STAMPS)/source.digest:
+	@mkdir -p $(@D)
+	sha256sum $(COMPACT_SOURCE_INPUTS) > $@
+
+$(COMPACT_STAMPS)/source.done: $(COMPACT_STAMPS)/source.digest $(ECO1_STAMPS)/source.done
+	rm -rf $(COMPACT_SRC)/rtl $(COMPACT_SRC)/tb $(COMPACT_SRC)/model
+	mkdir -p $(COMPACT_SRC)
+	cp -r $(ECO1_SRC)/rtl $(ECO1_SRC)/tb $(ECO1_SRC)/model $(COMPACT_SRC)/
+	for patch in $(COMPACT_PATCHES); do patch -p1 --no-backup-if-mismatch -d $(COMPACT_SRC) < $$patch || exit 1; done
+	sed -E 's#"(rtl|tb|model)/#"$(COMPACT_SRC)/\1/#' design.json > $(COMPACT_SRC)/design.json
+	@touch $@
+
+.PHONY: compact-source
+compact-source: $(COMPACT_STAMPS)/source.done
+$(call digest_refresh,$(COMPACT_STAMPS)/source.digest,$(COMPACT_SOURCE_INPUTS))
+
 COMPACT_LANE_VARS = LANE_WORK=$(COMPACT_LANE_WORK) LANE_CONFIG=flow/lane/compact.mk \
   LANE_EXTRA_PLACE_INPUTS=$(COMPACT_SPARES)
 COMPACT_TOP_VARS = TOP_WORK=$(COMPACT_TOP_WORK) TOP_CONFIG=flow/top/compact.mk \
-  TOP_LANE_VIEWS=$(COMPACT_LANE_WORK)/views TOP_EXTRA_SYNTH_INPUTS="$(ECO1_RTL)" \
+  TOP_LANE_VIEWS=$(COMPACT_LANE_WORK)/views TOP_EXTRA_SYNTH_INPUTS="$(COMPACT_RTL)" \
   TOP_EXTRA_PLACE_INPUTS=$(COMPACT_SPARES) TOP_EXTRA_CTS_INPUTS="flow/top/cts_post_compact.tcl flow/top/hold_branch.tcl" \
   TOP_ECO_CONFIG=flow/top/compact_eco.mk TOP_EXTRA_ECO_INPUTS=flow/top/compact_eco.mk
 
@@ -22,7 +46,7 @@ COMPACT_TOP_VARS = TOP_WORK=$(COMPACT_TOP_WORK) TOP_CONFIG=flow/top/compact.mk \
 compact-lane-%:
 	$(MAKE) --no-print-directory $(COMPACT_LANE_VARS) lane-$*
 
-compact-top-%: eco1-source
+compact-top-%: compact-source
 	$(MAKE) --no-print-directory $(COMPACT_TOP_VARS) top-$*
 
 # Stamps of the 2.0 stages, for targets that follow them. Each asks the
@@ -32,7 +56,7 @@ $(COMPACT_LANE_WORK)/stamps/%.done: FORCE
 	$(MAKE) --no-print-directory $(COMPACT_LANE_VARS) lane-$*
 endif
 ifneq ($(TOP_WORK),$(COMPACT_TOP_WORK))
-$(COMPACT_TOP_WORK)/stamps/%.done: FORCE | eco1-source
+$(COMPACT_TOP_WORK)/stamps/%.done: FORCE | compact-source
 	$(MAKE) --no-print-directory $(COMPACT_TOP_VARS) top-$*
 endif
 
@@ -44,6 +68,37 @@ $(COMPACT_LANE_DESIGN): $(ECO1_STAMPS)/source.done designs/kcal_lane.json
 
 compact-lane-design: $(COMPACT_LANE_DESIGN)
 
+# Bench, mutants and coverage of the compact top's sources, and the early
+# sign-off of both compact levels: the lane on its placed database, the top
+# on a stand-in netlist of its sources with the lane as a black box where
+# the lane's views are not built (as in CI)
+COMPACT_SIGNOFF_ONLY = signoff run signoff/kinglet_cal_compact.toml -j $(SIGNOFF_JOBS) --only
+COMPACT_STAND_IN = build/compact/synth/kinglet_cal.v
+.PHONY: compact-bench compact-mutants compact-coverage compact-early-lane compact-early-top compact-stand-in
+compact-bench: compact-source
+	$(COMPACT_SIGNOFF_ONLY) lock,design,bench --out $(BUILD)/signoff/compact_bench
+
+compact-mutants: compact-source
+	$(COMPACT_SIGNOFF_ONLY) mutants --out $(BUILD)/signoff/compact_mutants
+
+compact-coverage: compact-source
+	$(COMPACT_SIGNOFF_ONLY) coverage --out $(BUILD)/signoff/compact_coverage
+
+compact-early-lane: $(COMPACT_LANE_DESIGN) $(COMPACT_LANE_WORK)/stamps/place.done
+	signoff run signoff/kcal_lane_compact.toml --early $(COMPACT_LANE_RESULTS)/base/3_place.odb \
+	  --out $(BUILD)/signoff/early_kcal_lane_compact -j $(SIGNOFF_JOBS)
+
+$(COMPACT_STAND_IN): $(COMPACT_STAMPS)/source.done tests/netlist/synth.tcl
+	@mkdir -p $(@D)
+	TMPDIR=/tmp CHECK_DESIGN=kinglet_cal CHECK_DESCRIPTION=$(COMPACT_SRC)/design.json CHECK_OUTPUT=$@ \
+	  yosys -q -l $(@D)/kinglet_cal.log -c tests/netlist/synth.tcl
+
+compact-stand-in: $(COMPACT_STAND_IN)
+
+compact-early-top: $(COMPACT_STAND_IN)
+	signoff run signoff/kinglet_cal_compact.toml --early $(COMPACT_STAND_IN) -D lane_views=$(COMPACT_LANE_WORK)/views \
+	  --out $(BUILD)/signoff/early_kinglet_cal_compact -j $(SIGNOFF_JOBS)
+
 # Sign-off of both 2.0 levels
 .PHONY: signoff-lane-compact signoff-top-compact signoff-compact
 signoff-lane-compact: $(COMPACT_LANE_DESIGN)
@@ -52,7 +107,7 @@ signoff-lane-compact: $(COMPACT_LANE_DESIGN)
 	  -j $(SIGNOFF_LANE_JOBS) > $(BUILD)/signoff/kcal_lane-compact.log 2>&1 || true
 	tail -n 1 $(BUILD)/signoff/kcal_lane-compact.log
 
-signoff-top-compact: eco1-source
+signoff-top-compact: compact-source
 	@mkdir -p $(BUILD)/signoff
 	signoff run signoff/kinglet_cal_compact.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/kinglet_cal-compact \
 	  -j $(SIGNOFF_JOBS) > $(BUILD)/signoff/kinglet_cal-compact.log 2>&1 || true
@@ -62,7 +117,7 @@ signoff-top-compact: eco1-source
 # sign-off beside the compact top, the top's sign-off, then every own check
 # of release 2.0. It passes only on SIGNOFF PASS of both levels.
 signoff-compact:
-	$(MAKE) compact-lane-eco compact-lane-views eco1-source compact-lane-design
+	$(MAKE) compact-lane-eco compact-lane-views compact-source compact-lane-design
 	$(MAKE) -j2 signoff-lane-compact compact-top-eco
 	$(MAKE) signoff-top-compact
 	$(MAKE) -k compact-checks

@@ -6,8 +6,9 @@
 LANE_GDS = build/kcal_lane_compact/results/ihp-sg13g2/kcal_lane/eco/6_final.gds
 include flow/top/config.mk
 
-# Release 1.1's function: the patched copy of the sources
-export VERILOG_FILES = $(subst rtl/,build/eco1/src/rtl/,$(TOP_RTL))
+# Release 1.1's function with the register-port answer of release 2.1: the
+# patched copy of the sources
+export VERILOG_FILES = $(subst rtl/,build/compact/src/rtl/,$(TOP_RTL))
 
 # Hold is repaired with more margin than release 1.0's 0.05 ns, reset
 # removal included (plan, Release 2.0, Margins)
