@@ -6,7 +6,9 @@
 # from the skid registers, and the cells at D cost the ready paths about
 # 0.7 ns at the slow corner. Move each such delay to the input pin by which
 # the hold path enters the last gate before D, where the setup path does
-# not pass, and keep it there only if both checks hold.
+# not pass. A move is put back when it leaves the register's setup slack
+# lower than before, or its hold slack lower than before and below the
+# flow's margin, since every other path into D loses the delay.
 set branch_setup_limit 0.4
 set branch_cell sg13g2_dlygate4sd3_1
 
@@ -98,13 +100,18 @@ foreach cell [get_cells -quiet hold*] {
 utl::info FLW 901 "hold_branch: [llength $candidates] hold cells at D on paths with less than $branch_setup_limit ns of setup"
 
 set moved 0
+set restored 0
 foreach candidate $candidates {
   lassign $candidate name endpoint
   set before_setup [branch_slack [get_pins $endpoint] max]
   set before_hold [branch_slack [get_pins $endpoint] min]
 
   # Take the cell out and find where the worst hold path enters the last gate
-  remove_buffers [get_cells $name]
+  set hold_cells [get_cells $name]
+  if {[llength $hold_cells] != 1} {
+    utl::error FLW 909 "hold_branch: cell $name not found"
+  }
+  remove_buffers $hold_cells
   branch_parasitics
   set path [lindex [find_timing_paths -path_delay min -to [get_pins $endpoint] -group_path_count 1] 0]
   set points [get_property $path points]
@@ -115,19 +122,39 @@ foreach candidate $candidates {
   if {$entry eq "" || [get_property $entry direction] ne "input" || [branch_slack $entry max] < $before_setup + 1.0} {
     utl::warn FLW 902 "hold_branch: no branch for $endpoint, delay put back at D"
     insert_buffer -buffer_cell $branch_cell -load_pins [get_pins $endpoint] -buffer_name $name
+    branch_parasitics
     continue
   }
 
   # Delay the branch alone
+  set entry_name [get_full_name $entry]
   insert_buffer -buffer_cell $branch_cell -load_pins $entry -buffer_name $name
   branch_parasitics
   set after_setup [branch_slack [get_pins $endpoint] max]
   set after_hold [branch_slack [get_pins $endpoint] min]
-  utl::info FLW 903 [format "hold_branch: %s moved to %s, setup %.3f to %.3f ns, hold %.3f to %.3f ns" \
-    $name [get_full_name $entry] $before_setup $after_setup $before_hold $after_hold]
-  incr moved
+  set hold_worse [expr {$after_hold < $before_hold && $after_hold < $::env(HOLD_SLACK_MARGIN)}]
+  if {$after_setup >= $before_setup && !$hold_worse} {
+    utl::info FLW 903 [format "hold_branch: %s moved to %s, setup %.3f to %.3f ns, hold %.3f to %.3f ns" \
+      $name $entry_name $before_setup $after_setup $before_hold $after_hold]
+    incr moved
+    continue
+  }
+
+  # Put the delay back at D
+  utl::warn FLW 908 [format "hold_branch: %s at %s gave setup %.3f to %.3f ns, hold %.3f to %.3f ns, put back at D" \
+    $name $entry_name $before_setup $after_setup $before_hold $after_hold]
+  set branch_cells [get_cells $name]
+  if {[llength $branch_cells] != 1} {
+    utl::error FLW 909 "hold_branch: cell $name not found"
+  }
+  remove_buffers $branch_cells
+  insert_buffer -buffer_cell $branch_cell -load_pins [get_pins $endpoint] -buffer_name $name
+  branch_parasitics
+  incr restored
+  utl::info FLW 910 [format "hold_branch: %s back at D, setup %.3f ns, hold %.3f ns" \
+    $name [branch_slack [get_pins $endpoint] max] [branch_slack [get_pins $endpoint] min]]
 }
-utl::info FLW 904 "hold_branch: $moved of [llength $candidates] hold cells moved off the setup paths"
+utl::info FLW 904 "hold_branch: $moved of [llength $candidates] hold cells moved off the setup paths, $restored put back"
 
 # Legalize the new and moved cells
 detailed_placement
