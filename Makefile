@@ -26,6 +26,7 @@ include flow/digest.mk
 -include flow/eco1/checks.mk
 -include flow/compact/rules.mk
 -include flow/compact/checks.mk
+-include tests/regport/rules.mk
 
 # Testbench on the RTL
 bench:
@@ -56,14 +57,17 @@ check-floorplan-fault: lane-place
 early-lane: lane-place
 	signoff run signoff/kcal_lane.toml --early $(LANE_PLACED) --out $(BUILD)/signoff/early_kcal_lane -j $(SIGNOFF_JOBS)
 
-# Continuous integration: RTL bench, mutants and coverage, the bench of
-# release 1.1 on the patched RTL, the lane flow
-# through placement with its floorplan and constraint checks, the top's
-# constraints on its synthesized netlist, and the compact lane of release
-# 2.0 through placement with its floorplan check
+# Continuous integration: the benches of releases 1.0 and 1.1, the bench,
+# mutants and coverage of the delivered sources (release 2.1), the register
+# port's reset race with its fault case, the 1.0 lane through placement with
+# its floorplan and constraint checks and the 1.0 top's constraints on its
+# stand-in netlist, and both compact levels: the lane through placement with
+# its floorplan and early checks, the top's early checks on its stand-in
+# netlist
 test:
-	$(MAKE) -k bench mutants coverage eco1-bench check-floorplan-lane check-floorplan-fault early-lane top-early \
-	  compact-lane-place compact-floorplan-lane
+	$(MAKE) -k bench eco1-bench compact-bench compact-mutants compact-coverage regport-skew regport-skew-fault \
+	  check-floorplan-lane check-floorplan-fault early-lane top-early \
+	  compact-lane-place compact-floorplan-lane compact-early-lane compact-early-top
 
 # Every level from a clean checkout to GDS, ECOs included, then sign-off, the
 # project's own checks of what sign-off does not measure, the power of the

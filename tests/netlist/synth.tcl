@@ -13,10 +13,15 @@ foreach macro {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x16_c2_bm_bist} 
   read_liberty -lib $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
 }
 
-# Read the RTL in design.json order
+# Read the RTL in the order of the design description (design.json, or a
+# patched copy's, which names the copy's files)
 set sources {}
-set json [open design.json]
-foreach {match path} [regexp -all -inline {"(rtl/[^"]+\.sv)"} [read $json]] {
+set description design.json
+if {[info exists ::env(CHECK_DESCRIPTION)]} {
+  set description $::env(CHECK_DESCRIPTION)
+}
+set json [open $description]
+foreach {match path} [regexp -all -inline {"([^"]*rtl/[^"]+\.sv)"} [read $json]] {
   lappend sources $path
 }
 close $json
@@ -27,7 +32,7 @@ close $json
 if {$design eq "kinglet_cal"} {
   read_slang --top kcal_lane -DSYNTHESIS {*}$sources
   blackbox kcal_lane
-  set sources [lsearch -all -inline -not $sources rtl/kcal_lane.sv]
+  set sources [lsearch -all -inline -not $sources *rtl/kcal_lane.sv]
 }
 read_slang --top $design -DSYNTHESIS {*}$sources
 hierarchy -top $design
