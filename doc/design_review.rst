@@ -6,7 +6,9 @@ who worked concrete cases through it. A second reading of the plan added the
 cases S1 to S3, the specification work added K1 to K3, and work after the RTL
 freeze added K4 to K7. The plan of release 1.1, a functional ECO on the
 released top, was read the same way, which added E1 to E5, and so was the
-plan of release 2.0, a compact outline, which added C1 to C5. Each row gives the failing case as found, the fix in
+plan of release 2.0, a compact outline, which added C1 to C5. A fault found
+in release 2.0's register port after its layout added D1, mended in release
+2.1. Each row gives the failing case as found, the fix in
 the plan or the specification, and the testbench run or flow run that covers
 it. Runs are named by their plusargs
 (``test=NAME``) or by their record in ``runs/``.
@@ -311,3 +313,22 @@ it. Runs are named by their plusargs
      - ``make compact-flat-timing-cts`` and ``make compact-flat-timing``
        against the floors, and the ``setup_slack_ns`` and ``hold_slack_ns``
        goals of both 2.0 sign-offs
+   * - D1
+     - high
+     - The core reset clears the register port's acknowledge and idle
+       synchronizers at any point of a ``reg_clk`` cycle, and the
+       acknowledge reached ``forward_request``, ``reg_ack`` and the
+       read-data gate through logic. With ``rst_n`` falling just before the
+       answering edge, ``reg_ack`` could rise while the request stayed
+       forwarded, so the core acknowledged the access again after its reset
+       and the next request received that acknowledge and was lost
+       (releases 1.0, 1.1 and 2.0).
+     - Release 2.1: a register that takes a level which the core reset
+       clears takes it alone (``reg_ack`` takes ``core_running``,
+       ``forward_request`` the idle level), and the acknowledge reaches the
+       request and the read data through the retiming register
+       ``ack_seen``, which the core reset does not clear.
+     - ``make regport-skew`` (the register port with a modelled skew at its
+       registers, ``rst_n`` swept across the answering edge), whose fault
+       case ``make regport-skew-fault`` fails on release 2.0's port, and
+       ``test=resets`` (the same sweep at the pins)

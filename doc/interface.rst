@@ -34,7 +34,7 @@ Top-level ports
      - 1
      - north
      -
-     - register-port clock, 20 MHz, asynchronous to ``clk``
+     - register-port clock, at most 20 MHz, asynchronous to ``clk``
    * - ``reg_rst_n``
      - in
      - 1
@@ -191,8 +191,10 @@ Pins sit on two layers an edge, and neighbouring pins alternate between them.
    * - east
      - Metal3, Metal5
 
-Every output is driven from a register. ``m_axis_tdata`` and
-``m_axis_tuser`` have no reset and are defined only with ``m_axis_tvalid``. ``m_axis_tready`` drives only the
+Every output is driven from a register. ``m_axis_tdata``, ``m_axis_tuser``,
+``m_axis_tkeep``, ``m_axis_tlast`` and ``pt_out_data`` are defined only with
+their valid, and ``m_axis_tdata`` and ``m_axis_tuser`` have no reset.
+``m_axis_tready`` drives only the
 output register's load and the skid buffer, and is registered before it
 reaches the packer.
 
@@ -214,16 +216,19 @@ until ``reg_ack`` rises. For a read, ``reg_rdata`` is valid while ``reg_ack``
 is high. You then lower ``reg_req``, and the next request may be raised once
 ``reg_ack`` has fallen. The request and the other inputs may change on the
 same edge. All inputs meet a 20 ns budget and are first captured in
-``reg_clk`` registers.
+``reg_clk`` registers. In release 2.1 the core's acknowledge passes one more
+``reg_clk`` register, so ``reg_ack`` rises one ``reg_clk`` cycle later than
+in the earlier releases.
 
-A table access takes longer while its lane has samples in flight or runs a
-state clear.
+A table access waits while its lane has samples in flight or runs a state
+clear (Where requests meet).
 
 Registers
 ~~~~~~~~~
 
 Addresses ``0x0000`` to ``0x7fff`` hold the control registers. Unlisted
 addresses read 0 and ignore writes, and are acknowledged like the others.
+Bits without a field read 0 and ignore writes.
 Release 1.1 adds ``BURST_COUNT`` at ``0x000a`` and changes the value of
 ``ID``. Release 1.0 reads 0 at ``0x000a``, and every other register is the
 same in both releases. Counters are 16 bits, stop at ``0xffff`` and are
@@ -231,8 +236,9 @@ cleared by any write.
 ``HAZARD_COUNT`` and ``ILLEGAL_COUNT`` count every lane result, including
 results that are later dropped at the stream buffer. A write returns
 ``reg_rdata`` of 0, and ``reg_rdata`` keeps its value after ``reg_ack``
-falls. The core reports that it is idle one cycle after its acknowledge
-falls.
+falls. It changes only when ``reg_ack`` rises, and in release 2.1 also when
+``rst_n`` meets the answer of an access (Where requests meet). The core
+reports that it is idle one cycle after its acknowledge falls.
 
 ``BURST_COUNT`` counts the bursts delivered: the words transferred on the
 stream with ``m_axis_tlast`` high, an empty last word (``m_axis_tkeep`` of
@@ -337,9 +343,9 @@ word, so quarter 3 of the gain table is the retention coefficient. In the
 state table only quarter 0 exists. In the lane registers, entry ``t - 1``
 quarter 0 holds the tap coefficient ``k[t]`` for ``t = 1 .. NTAP`` (reset 0).
 Other table addresses read 0 and ignore writes. The top answers them
-itself without a lane command, and so it answers every table access while
-``mbist_en`` is high. Quarter 3 of the pedestal table is a real access to the
-spare field. ``CLEAR`` writes are ignored while ``mbist_en`` is high. A table
+itself without a lane command, at once, even while their lane is busy or
+clearing, and so it answers every table access while ``mbist_en`` is high.
+Quarter 3 of the pedestal table is a real access to the spare field. ``CLEAR`` writes are ignored while ``mbist_en`` is high. A table
 access also waits while the crossbar sends its lane a sample, and a lane
 counts as clearing (``STATUS[11:8]``) from its ``up_clear`` command on.
 
@@ -357,8 +363,10 @@ Where requests meet
        that reach the pins after ``reg_ack`` rises use the new value. Other
        entries are never disturbed.
    * - A table access and a burst meet at one macro port
-     - The sample wins. The access waits for a free cycle and is
-       acknowledged after it is done.
+     - The sample wins. The access waits until no sample of its lane is in
+       flight, so samples that keep coming hold it, and every register
+       access after it, for as long as they come. It is acknowledged after
+       it is done.
    * - A state write and sample write-backs of the same cell
      - Order free: the state is the last of them to reach port B.
    * - A state read and a sample of the same cell in flight
@@ -370,9 +378,12 @@ Where requests meet
        processed and written before the clear starts. Samples that reach the
        lane from the cycle of acceptance until the clear ends are dropped and
        counted. A sample in the cycle of acceptance may fall on either side.
-       After the clear every state word and history is 0.
+       Samples that reach the pins after ``reg_ack`` of the ``CLEAR`` write
+       rises are dropped until the clear ends. After the clear every state
+       word and history is 0.
    * - A table access to a lane whose clear runs
-     - Waits until the clear has ended.
+     - Waits until the clear has ended. Addresses that the top answers
+       itself (Table space) do not wait.
    * - Two valid slots for one lane in one input cycle
      - The lowest slot is kept, the others dropped and counted.
    * - A sample returns to its strip less than four cycles later
@@ -393,10 +404,20 @@ Where requests meet
        beside the stream's output register before the counter takes it. A
        transfer three or more edges before the write was counted and is
        cleared with the rest.
-   * - ``rst_n`` alone while a register access is in progress
+   * - ``rst_n`` alone while a register access is in progress (from
+       ``reg_req`` rising until ``reg_ack`` rises)
      - The access is executed after the core leaves reset, a second time if
-       it had already been executed, and then acknowledged. The same data is
-       written, so a write is not harmed.
+       it had already been executed, and then acknowledged once. The same
+       data is written, so a write is not harmed. A reset that falls on the
+       ``reg_clk`` edge on which ``reg_ack`` would rise may fall on either
+       side. In release 2.1, when the reset meets the answer of an access
+       that the core has already executed, ``reg_rdata`` takes that answer's
+       data without ``reg_ack``, and the access is then executed again and
+       acknowledged. Releases 1.0, 1.1 and 2.0 can split that answer: with
+       the reset a fraction of a nanosecond before the answering edge,
+       ``reg_ack`` can rise while the request is still forwarded, so the
+       core acknowledges the access a second time and the host's next
+       request can receive that acknowledge and be lost.
    * - ``reg_rst_n`` alone while a register access is in progress
      - The access is abandoned. If the core had already taken it, it
        completes without an acknowledgement, else it never runs. A request

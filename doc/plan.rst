@@ -196,7 +196,8 @@ and the history as written by every legal sample that entered L0 in cycle
 ``t - 4`` or earlier, and by none of the later ones. Results are still
 written in input order, so the state and history after the hazard are those
 of the last sample. The hazard flag is set when any sample entered the same
-lane on the same strip in one of the three cycles before it. The reference
+lane on the same strip in one of the three cycles before it. Samples dropped
+by a state clear do not count. The reference
 model follows the same rule.
 
 Output stream
@@ -251,10 +252,11 @@ When more than four results are pending at the end, a full word leaves first
 and the rest follows with ``m_axis_tlast`` in the next cycle. ``BURST_GAP``
 can be at most 8, the latency from the input register to the packer. The word that holds the last result of the burst has ``m_axis_tlast``
 set. The packer learns of the end without delay, because the top input
-register sees those eight cycles before the last result reaches the packer. If
-the last results of a burst were dropped in their lane, the packer sends an
-empty word (``m_axis_tkeep`` of 0, data 0) with ``m_axis_tlast``, so every
-burst still ends with ``m_axis_tlast``.
+register sees those eight cycles before the last result reaches the packer.
+The results that the packer still holds when the burst ends leave with
+``m_axis_tlast``. If it holds none, because the last results were dropped in
+their lane, it sends an empty word (``m_axis_tkeep`` of 0, data 0) with
+``m_axis_tlast``, so every burst still ends with ``m_axis_tlast``.
 
 Back-pressure and overflow
 --------------------------
@@ -267,7 +269,8 @@ edge is stored if ``n`` is at most 1, or if ``n`` is 2 and the word has
 ``m_axis_tlast``. Otherwise the word is dropped, its results are counted in
 ``OVERFLOW_COUNT``, and ``m_axis_ovf`` is set until it is cleared through the
 register port. A dropped empty word with ``m_axis_tlast`` sets ``m_axis_ovf``
-and counts no result. Words already held are never changed, so a burst still ends
+and counts no result. ``m_axis_ovf`` rises on the edge that drops the word,
+and falls before ``reg_ack`` of the ``STATUS`` write that clears it rises. Words already held are never changed, so a burst still ends
 with ``m_axis_tlast`` after an overflow.
 
 Errors
@@ -282,7 +285,8 @@ Errors
      - The lowest slot is kept. Each other one is dropped, counted in
        ``COLLISION_COUNT`` and flagged in ``STATUS``.
    * - Sample for a disabled lane (``CONFIG.LANE_EN``)
-     - Ignored, with no count or flag.
+     - Ignored, with no count or flag. ``LANE_EN`` is applied at the
+       crossbar, so samples already sent to a lane complete.
    * - Repeat hazard
      - Processed, flagged in the result and in ``STATUS``, counted.
    * - Illegal gain stage
@@ -389,7 +393,8 @@ core reset, and clears the fail flags one cycle before its first operation.
 is then the OR of the twelve fail flags. The
 register ``BIST`` holds the twelve fail bits. While ``mbist_en`` is high,
 samples are ignored and table accesses are acknowledged without effect,
-reading 0. A BIST run destroys the tables.
+reading 0. The pass-through bus works as in mode ``func``. A BIST run
+destroys the tables.
 
 Clocks and modes
 ----------------
@@ -882,7 +887,9 @@ repaired after the clock tree (``flow/top/hold_branch.tcl``):
   on the paths from the skid registers. Those pins are also on the
   ``m_axis_tready`` paths, so each cell added about 0.7 ns to a ready path
   at the slow corner. The script moves each such cell to the input by which
-  the hold path enters the last gate, off the ready path.
+  the hold path enters the last gate, off the ready path, and puts it back
+  at D when the register's setup slack ends lower than before, or its hold
+  slack lower than before and below the flow's margin.
 - The port delays count from the register nearest the mean clock arrival.
   With both corners loaded, the flow chose a register about 0.05 ns later
   at the fast corner than a session of that corner alone does, and the
@@ -911,3 +918,53 @@ so no 2.0 file reaches a 1.0 or 1.1 build.
      - ``flow/top/compact.mk``
      - ``build/kinglet_cal_compact``
      - ``kinglet_cal-compact`` (``signoff/kinglet_cal_compact.toml``)
+
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0 with one change in the register port's
+``reg_clk`` logic. Its lanes are those of release 2.0, and its top is built
+from RTL to GDS again in the compact outline with the same configuration.
+The patch ``eco/2.1/rtl.patch`` is applied to the patched sources of release
+1.1 (``build/compact/src``), so ``ID`` stays 0x4b434c02.
+
+The core reset clears the acknowledge and idle synchronizers at once, at any
+point of a ``reg_clk`` cycle, so that an acknowledge that the reset cut short
+is never answered. In releases 1.0, 1.1 and 2.0 the cleared acknowledge also
+reached ``forward_request``, ``reg_ack`` and the read-data gate through logic.
+With ``rst_n`` falling just before the answering edge, these registers could
+take different values, and ``reg_ack`` could rise while the request stayed
+forwarded. The core then ran the access again and acknowledged it a second
+time, and the host's next request received that acknowledge with the old
+read data and was never forwarded. Zero-delay simulation clears every
+register in one event and does not show it.
+
+In release 2.1 a register that takes a level which the core reset clears
+takes it alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Takes
+     - Feeds
+   * - ``ack_seen``
+     - the acknowledge synchronizer's output, and is not cleared by the core
+       reset
+     - ``forward_request``, ``reg_ack`` and the read-data gate
+   * - ``core_running``
+     - constant 1, cleared by the core reset, so it is low from the reset
+       until the first ``reg_clk`` edge after it
+     - ``reg_ack`` alone
+   * - ``forward_request``
+     - the idle synchronizer's output
+     - the core's request synchronizer and the port's idle state
+
+``reg_ack`` rises with ``forward_request`` falling and ``reg_rdata`` loading
+when ``ack_seen`` is set and ``core_running`` is high. When the core reset
+falls after ``ack_seen`` took the acknowledge and before the answering edge,
+the request is withdrawn and the read data loaded, but ``reg_ack`` stays
+low. The port is then idle with the host's request still held, and forwards
+it again once the core reports that it is idle, so the access runs again and
+is acknowledged once. ``reg_ack`` rises one ``reg_clk`` cycle later than in
+release 2.0.
