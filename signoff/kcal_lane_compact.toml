@@ -1,4 +1,4 @@
-# Kinglet-CAL lane partition, release 2.0 (compact outline)
+# Kinglet-CAL lane partition, releases 2.0 and 2.1 (compact outline)
 include = "signoff/kcal_lane_compact.limits.toml"
 name = "kcal_lane-compact"
 design = "build/compact/src/kcal_lane.json"

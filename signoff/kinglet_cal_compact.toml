@@ -1,4 +1,4 @@
-# Kinglet-CAL top level, release 2.0 (compact outline)
+# Kinglet-CAL top level, release 2.1 (compact outline)
 include = "signoff/kinglet_cal_compact.limits.toml"
 name = "kinglet_cal-compact"
 design = "build/compact/src/design.json"

@@ -1,6 +1,6 @@
-# Own checks of release 2.0
+# Own checks of the compact outline (releases 2.0 and 2.1)
 
-# Release 2.0 files: both levels' results, sign-off runs (folders below
+# Files of the compact build: both levels' results, sign-off runs (folders below
 # SIGNOFF_RUNS) and configurations, the lane's views and design description
 COMPACT_LANE_BASE = $(COMPACT_LANE_RESULTS)/base
 COMPACT_LANE_FINAL = $(COMPACT_LANE_RESULTS)/eco
@@ -20,11 +20,12 @@ COMPACT_NETLIST_OUT = $(COMPACT_OUT)/netlist_checks
 COMPACT_SOURCE = $(COMPACT_SRC)
 COMPACT_ID := 4b434c02
 
-# Scan chain lengths of the 2.0 build, chain 0 first. The lane's chains keep
-# their 1.0 lengths, and the top's stitch by the compact placement puts the
-# 18 flops of release 1.1 into chains 12 and 13.
+# Scan chain lengths of the compact build, chain 0 first. The lane's chains
+# keep their 1.0 lengths, the top's stitch by the compact placement puts the
+# 18 flops of release 1.1 into chains 12 and 13, and the two register-port
+# flops of release 2.1 join chain 14.
 COMPACT_LANE_SCAN_LENGTHS := 646 646 646
-COMPACT_TOP_SCAN_LENGTHS := $(foreach chain,0 1 2 3 4 5 6 7 8 9 10 11,646) 735 736 61
+COMPACT_TOP_SCAN_LENGTHS := $(foreach chain,0 1 2 3 4 5 6 7 8 9 10 11,646) 735 736 63
 
 # Spare-cell tables that the spare placement writes and runs/ keeps
 COMPACT_SPARES_LANE := runs/spares_kcal_lane.tsv
@@ -155,7 +156,7 @@ compact-clock-tree-fault:
 # Netlist checks of both levels, each top check with the lane linked below it
 compact-netlist-checks:
 	@test -n "$(COMPACT_LANE_SCAN_LENGTHS)" -a -n "$(COMPACT_TOP_SCAN_LENGTHS)" || \
-	  { echo "compact: no chain lengths of release 2.0 (COMPACT_LANE_SCAN_LENGTHS, COMPACT_TOP_SCAN_LENGTHS)"; exit 1; }
+	  { echo "compact: no chain lengths of the compact build (COMPACT_LANE_SCAN_LENGTHS, COMPACT_TOP_SCAN_LENGTHS)"; exit 1; }
 	@echo "compact: ID $(COMPACT_ID), lane chains $(COMPACT_LANE_SCAN_LENGTHS), top chains $(COMPACT_TOP_SCAN_LENGTHS)"
 	$(MAKE) --no-print-directory netlist-fourstate-lane netlist-scan-lane netlist-gating-lane \
 	  netlist-fourstate-top netlist-scan-top netlist-bist netlist-gating-top netlist-select netlist-power \
@@ -302,12 +303,14 @@ compact-stale-views:
 	status=$$?; grep -v "^ok  " $$log; test $$status -eq 1 || { echo "compact-stale-fault: the views passed with $(HANDOFF_TOP_CONFIG)"; exit 1; }; \
 	grep -q "^FAIL taps VDD: " $$log && grep -q "^FAIL taps VSS: " $$log && grep -q "^VIEWS FAIL" $$log
 
-# Every check of release 2.0. The workloads come last, because their table
-# reads the netlist power check.
+# Every check of the compact build, with the register port's reset race of
+# release 2.1 and its fault case. The workloads come last, because their
+# table reads the netlist power check.
 COMPACT_CHECK_TARGETS := compact-floorplan-lane compact-floorplan-top compact-floorplan-fault \
   compact-flat-timing compact-flat-timing-cts compact-clock-tree compact-clock-tree-fault \
   compact-netlist-checks compact-netlist-faults compact-worst-paths compact-worst-paths-fault \
-  compact-tm2-gds compact-tm2-gds-fault compact-handoff-check compact-handoff-fault compact-ir-map compact-stale-fault
+  compact-tm2-gds compact-tm2-gds-fault compact-handoff-check compact-handoff-fault compact-ir-map compact-stale-fault \
+  regport-skew regport-skew-fault
 
 compact-checks:
 	status=0; \

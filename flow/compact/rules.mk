@@ -1,6 +1,6 @@
-# Release 2.0: the compact outline
+# Releases 2.0 and 2.1: the compact outline
 
-# Work folders of release 2.0. Each level builds with the targets of release
+# Work folders of the compact outline. Each level builds with the targets of release
 # 1.0 in a make of its own, on its own configuration and in its own folder,
 # so that no 2.0 file reaches a 1.0 or 1.1 build.
 COMPACT_LANE_WORK := build/kcal_lane_compact
@@ -40,7 +40,7 @@ COMPACT_TOP_VARS = TOP_WORK=$(COMPACT_TOP_WORK) TOP_CONFIG=flow/top/compact.mk \
   TOP_EXTRA_PLACE_INPUTS=$(COMPACT_SPARES) TOP_EXTRA_CTS_INPUTS="flow/top/cts_post_compact.tcl flow/top/hold_branch.tcl" \
   TOP_ECO_CONFIG=flow/top/compact_eco.mk TOP_EXTRA_ECO_INPUTS=flow/top/compact_eco.mk
 
-# Lane and top stages of release 2.0, such as compact-lane-place or
+# Lane and top stages of the compact outline, such as compact-lane-place or
 # compact-top-eco
 .PHONY: compact-lane-% compact-top-% compact-lane-design
 compact-lane-%:
@@ -49,7 +49,7 @@ compact-lane-%:
 compact-top-%: compact-source
 	$(MAKE) --no-print-directory $(COMPACT_TOP_VARS) top-$*
 
-# Stamps of the 2.0 stages, for targets that follow them. Each asks the
+# Stamps of the compact stages, for targets that follow them. Each asks the
 # level's own make, which reruns nothing that is up to date.
 ifneq ($(LANE_WORK),$(COMPACT_LANE_WORK))
 $(COMPACT_LANE_WORK)/stamps/%.done: FORCE
@@ -99,7 +99,7 @@ compact-early-top: $(COMPACT_STAND_IN)
 	signoff run signoff/kinglet_cal_compact.toml --early $(COMPACT_STAND_IN) -D lane_views=$(COMPACT_LANE_WORK)/views \
 	  --out $(BUILD)/signoff/early_kinglet_cal_compact -j $(SIGNOFF_JOBS)
 
-# Sign-off of both 2.0 levels
+# Sign-off of both compact levels
 .PHONY: signoff-lane-compact signoff-top-compact signoff-compact
 signoff-lane-compact: $(COMPACT_LANE_DESIGN)
 	@mkdir -p $(BUILD)/signoff
@@ -113,9 +113,9 @@ signoff-top-compact: compact-source
 	  -j $(SIGNOFF_JOBS) > $(BUILD)/signoff/kinglet_cal-compact.log 2>&1 || true
 	tail -n 1 $(BUILD)/signoff/kinglet_cal-compact.log
 
-# Release 2.0 from a clean checkout: the compact lane, its views and its
+# Release 2.1 from a clean checkout: the compact lane, its views and its
 # sign-off beside the compact top, the top's sign-off, then every own check
-# of release 2.0. It passes only on SIGNOFF PASS of both levels.
+# of the compact build. It passes only on SIGNOFF PASS of both levels.
 signoff-compact:
 	$(MAKE) compact-lane-eco compact-lane-views compact-source compact-lane-design
 	$(MAKE) -j2 signoff-lane-compact compact-top-eco
