@@ -140,12 +140,14 @@ foreach candidate $candidates {
     continue
   }
 
-  # Put the delay back at D
+  # Put the delay back at D. insert_buffer appends a number to the name, so
+  # find the new cell as the driver of the branch pin.
   utl::warn FLW 908 [format "hold_branch: %s at %s gave setup %.3f to %.3f ns, hold %.3f to %.3f ns, put back at D" \
     $name $entry_name $before_setup $after_setup $before_hold $after_hold]
-  set branch_cells [get_cells $name]
-  if {[llength $branch_cells] != 1} {
-    utl::error FLW 909 "hold_branch: cell $name not found"
+  set driver [get_pins -of_objects [get_nets -of_objects [get_pins $entry_name]] -filter "direction == output"]
+  set branch_cells [get_cells -of_objects $driver]
+  if {[llength $branch_cells] != 1 || [get_property $branch_cells ref_name] ne $branch_cell} {
+    utl::error FLW 909 "hold_branch: no $branch_cell drives $entry_name"
   }
   remove_buffers $branch_cells
   insert_buffer -buffer_cell $branch_cell -load_pins [get_pins $endpoint] -buffer_name $name
