@@ -1,4 +1,4 @@
-# Kinglet-CAL lane partition, release 2.0 (compact outline)
+# Kinglet-CAL lane partition, compact outline (releases 2.0 and 2.1)
 #
 # Every setting of the release 1.0 lane, and the same hook scripts, with
 # the derivative's outline, hold margin and spare cells. The two wide

@@ -1,4 +1,4 @@
-# Kinglet-CAL top level, release 2.0 (compact outline)
+# Kinglet-CAL top level, compact outline (releases 2.0 and 2.1)
 #
 # Every setting of the release 1.0 top, and the same hook scripts, on the
 # compact lane's views. The outline follows from the lane abstract's size,

@@ -1,4 +1,4 @@
-# Kinglet-CAL top level, release 2.0 (compact outline), timing ECO
+# Kinglet-CAL top level, compact outline (releases 2.0 and 2.1), timing ECO
 include flow/top/compact.mk
 
 # The ECO holds the m_axis_tready net dont_touch, and on the compact top
