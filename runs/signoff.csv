@@ -61,26 +61,26 @@ kinglet_cal,synth_cells,6308
 kinglet_cal,timed_endpoints,11749
 kinglet_cal,wire_length_um,1.53858e+06
 kinglet_cal-compact,bench_burst_cycles,512
-kinglet_cal-compact,bench_idle_end_ns,18600
-kinglet_cal-compact,bench_idle_start_ns,1659
+kinglet_cal-compact,bench_idle_end_ns,18702
+kinglet_cal-compact,bench_idle_start_ns,1759
 kinglet_cal-compact,bench_latency_cycles,11
-kinglet_cal-compact,bench_one_lane_end_ns,125797
-kinglet_cal-compact,bench_one_lane_start_ns,116865
-kinglet_cal-compact,bench_workload_end_ns,454300
-kinglet_cal-compact,bench_workload_start_ns,449706
-kinglet_cal-compact,cell_area_um2,199960
+kinglet_cal-compact,bench_one_lane_end_ns,128101
+kinglet_cal-compact,bench_one_lane_start_ns,119165
+kinglet_cal-compact,bench_workload_end_ns,464104
+kinglet_cal-compact,bench_workload_start_ns,459506
+kinglet_cal-compact,cell_area_um2,199967
 kinglet_cal-compact,core_area_um2,4.51721e+06
 kinglet_cal-compact,die_area_um2,5.27419e+06
-kinglet_cal-compact,excepted_endpoints,354
+kinglet_cal-compact,excepted_endpoints,360
 kinglet_cal-compact,exceptions,13
-kinglet_cal-compact,hold_slack_ns,0.066422
+kinglet_cal-compact,hold_slack_ns,0.072056
 kinglet_cal-compact,max_delays_ns,48.474
 kinglet_cal-compact,period_ns,8.474
-kinglet_cal-compact,power_mw,170.513
-kinglet_cal-compact,setup_slack_ns,0.415088
-kinglet_cal-compact,synth_cells,6379
-kinglet_cal-compact,timed_endpoints,11914
-kinglet_cal-compact,wire_length_um,1.47775e+06
+kinglet_cal-compact,power_mw,170.407
+kinglet_cal-compact,setup_slack_ns,0.201766
+kinglet_cal-compact,synth_cells,6388
+kinglet_cal-compact,timed_endpoints,11929
+kinglet_cal-compact,wire_length_um,1.5003e+06
 kinglet_cal-eco1,bench_burst_cycles,512
 kinglet_cal-eco1,bench_idle_end_ns,18600
 kinglet_cal-eco1,bench_idle_start_ns,1659
