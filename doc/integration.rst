@@ -998,6 +998,70 @@ The block's port budgets, the ``reg_clk`` figures and the clock inputs are
 those of release 1.1. Take the 2.0 views from ``build/compact/handoff/``
 of the release run of 2.0 (``make signoff-compact``).
 
+Release 2.1
+-----------
+
+Release 2.1 mends the register port's answer when ``rst_n`` falls just
+before it (specification, Release 2.1). Releases 1.0, 1.1 and 2.0 keep that
+fault: a core reset a fraction of a nanosecond before the answering
+``reg_clk`` edge can give ``reg_ack`` while the request stays forwarded, and
+your next request can then take the second acknowledge of the old access
+and be lost. If you keep one of those releases, leave ``reg_req`` low from
+``rst_n`` falling until the core is out of reset.
+
+Release 2.1 keeps the lanes, the outline, the pins, the taps and the
+register map of release 2.0, and its top is a new layout of the same
+floorplan. What changes for you:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 2.0
+     - Release 2.1
+   * - ``reg_ack`` after the core's acknowledge
+     - two ``reg_clk`` synchronizer stages
+     - one ``reg_clk`` cycle later (``ack_seen``)
+   * - ``rst_n`` meeting an answer
+     - can split it (second acknowledge, lost next request)
+     - the access runs again and is acknowledged once; ``reg_rdata`` may
+       change without ``reg_ack``
+   * - Scan chain 14 (``reg_clk``)
+     - 61 flops
+     - 63 flops; chains 12 and 13 stay at 735 and 736
+   * - Setup and hold, top alone
+     - +0.415 and +0.066 ns
+     - +0.202 ns (``m_axis_tready`` to ``u_stream.m_axis_tdata[55]``) and
+       +0.072 ns (``u_upload.up_wdata[13]`` to the scan input of
+       ``u_pass.pt_out_data[108]``)
+   * - Flat setup and hold, worst mode
+     - +0.309 and +0.034 ns
+     - +0.110 and +0.031 ns (hold: ``pt_in_data[127]`` into
+       ``u_pass.stage1_data[127]``)
+   * - Port registers of ``clk`` against the top's mean, slow
+     - 322 ps
+     - 452 ps (``u_input.slot_strip[8]`` early)
+   * - Flat clock insertion of ``clk``, slow
+     - 3.213 to 4.439 ns, mean 4.110 ns
+     - 3.103 to 4.433 ns over 9,239 pins, mean 4.017 ns
+   * - Static drop at full load, VDD and VSS
+     - 0.83% and 0.64%
+     - 0.84% and 0.71%
+   * - Combined drop at 1.25 times full load, VDD and VSS
+     - 1.10% and 0.86%
+     - 1.11% and 0.94%
+   * - Full-load, idle and one-lane power, whole block
+     - 170.51, 4.87 and 48.13 mW
+     - 170.41, 4.94 and 48.18 mW
+   * - Flops behind clock gates
+     - 98.6% (9,153 of 9,284)
+     - 98.6% (9,153 of 9,286) without the spares, 97.6% with them
+
+The figures are those of the development build of commit df0773d
+(``make compact-top-eco``, ``make signoff-top-compact`` and ``make
+compact-checks``). Take the 2.1 views from ``build/compact/handoff/`` of
+the release run of 2.1 (``make signoff-compact``).
+
 What was not run
 ----------------
 
@@ -1038,8 +1102,12 @@ What was not run
   Equivalence was proved with ``scan_en`` at 0 only.
 - Two crossings stand in the sign-off configuration with a written reason,
   and the crossing check did not prove them. They are the core reset that
-  clears the register port's acknowledge and idle synchronizers, and the
-  static mode pins.
+  clears the register port's acknowledge and idle synchronizers (and, in
+  release 2.1, ``core_running``), and the static mode pins. Sign-off does
+  not judge reset-domain crossings. Release 2.1's register port is tested
+  with a modelled skew at its registers (``make regport-skew``), and
+  releases 1.0, 1.1 and 2.0 keep the split answer that this test finds in
+  them (specification, Release 2.1).
 
 Runs behind the figures
 -----------------------
