@@ -56,3 +56,4 @@ regport-answer-next-edge,kinglet_cal_compact,bench,5586adb,,,,,,,"first 2.1 atte
 regport-skew,kinglet_cal_compact,bench,5ab81f1,,,,,,,"make regport-skew on the 2.1 sources: 2943 cases, 0 failing; make regport-skew-fault on 2.0's: 1377 of 3771 failing (306 second acknowledges, 612 lost requests)"
 compact-lane-2.1,kcal_lane_compact,signoff,df0773d,0.054,0,0.099,0,0,277422,"lane rebuilt beside the 2.1 top: SIGNOFF PASS kcal_lane-compact (--record) with release 2.0's figures and spare table"
 compact-top-2.1,kinglet_cal_compact,signoff,df0773d,0.202,0,0.072,0,0,199967,"SIGNOFF PASS kinglet_cal-compact (30 passed, --record) on the 2.1 sources: 5,274,187 um2, port skew 452 ps, IR 0.84%, 170.41 mW; flat +0.110 / +0.031 ns; compact-checks PASS; five antenna rounds, none routed twice"
+release-2.1,both,signoff,df0773d,0.202,0,0.072,0,0,199967,"make signoff-compact SIGNOFF_FLAGS=--release on a clean clone in 129 minutes: SIGNOFF PASS kcal_lane-compact (30) and kinglet_cal-compact (31), compact-checks PASS with regport-skew; databases equal the development build"

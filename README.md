@@ -11,13 +11,33 @@ the top level (`kinglet_cal`) carries the input distribution, the stream
 packer, the 128-bit pass-through bus, the register port, table upload, memory
 BIST, resets and clock gating.
 
-![Routed top level of release 2.0 with its four compact lanes](runs/kinglet_cal_compact_route.png)
+![Routed top level of release 2.1 with its four compact lanes](runs/kinglet_cal_compact_route.png)
 
-**Status.** Release 2.0 is release 1.1's function in a compact outline,
+**Status.** Release 2.1 is release 2.0 with the register port mended. In
+releases 1.0, 1.1 and 2.0 a core reset that falls just before the answering
+`reg_clk` edge can split the register port's answer: `reg_ack` rises while
+the request stays forwarded, the core acknowledges the access again after
+its reset, and the host's next request takes that acknowledge and is lost.
+Those three releases keep this fault (specification, Release 2.1;
+`runs/kinglet_cal_regport.rst`). Release 2.1 keeps release 2.0's compact
+lanes and builds the top again from RTL to GDS in the same outline, with
+the patch `eco/2.1/rtl.patch` on release 1.1's sources. Release 2.1 is
+commit df0773d, signed off by a clean-checkout release run
+(`runs/release_2_1.rst`): `make signoff-compact SIGNOFF_FLAGS=--release` on
+a clean clone with an empty build folder built both compact levels, gave
+SIGNOFF PASS of `kcal_lane-compact` and `kinglet_cal-compact` with
+`--release`, and passed every own check of the compact build, its fault
+cases, the reset-race bench and hand-off views (`compact-checks: PASS`) in
+129 minutes, with the databases of the development build bit for bit. The
+records and documents that name it came in later commits, which change no
+build input.
+
+Release 2.0 is release 1.1's function in a compact outline,
 built from RTL to GDS again: lanes of 1599.36 x 612.36 um (160 rows) and a
 top of 3479.52 x 1515.78 um, 16% and 13% below release 1.0, with spare
 cells at both levels (`doc/plan.rst`, Release 2.0). Release 2.0 is commit
-5c2adc7, signed off by a clean-checkout release run (`runs/release_2_0.rst`):
+5c2adc7 (from df0773d on, `make signoff-compact` builds release 2.1, so
+rebuild 2.0 from its own commit), signed off by a clean-checkout release run (`runs/release_2_0.rst`):
 `make signoff-compact SIGNOFF_FLAGS=--release` on a clean clone with an
 empty build folder built both compact levels, gave SIGNOFF PASS of
 `kcal_lane-compact` and `kinglet_cal-compact` with `--release`, and passed
@@ -52,43 +72,47 @@ in the same run (mutant 103 is no longer set aside).
 The release 2.0 column is the release run of 5c2adc7 (SIGNOFF PASS of
 `kcal_lane-compact`, 30 checks, and `kinglet_cal-compact`, 31 checks, and
 `make compact-checks`), whose databases and figures equal those of the
-development build that wrote `runs/signoff.csv`.
+development build that wrote `runs/signoff.csv`. The release 2.1 column is
+the development build of df0773d's top in the compact outline on the lanes
+of 2.0 (SIGNOFF PASS of `kinglet_cal-compact`, 30 checks, with `--record`,
+and `make compact-checks: PASS` with the lane rebuilt beside it), whose
+databases and figures the release run of df0773d gave again.
 
-| Target | Required | Lane (1.0 and 1.1) | Top, release 1.0 | Top, release 1.1 | Release 2.0 (lane / top) |
-|---|---|---|---|---| --- |
-| Clocks: core at the slow corner (1.08 V, 125 C), register port (asynchronous), scan shift | 118, 20 and 25 MHz, 0.25 ns setup and 50 ps hold uncertainty | core and shift met | all three met | all three met | all three met at both levels |
-| Modes signed off | functional, scan shift, memory BIST | all three | all three | all three | all three at both levels |
-| Port budgets: samples in, stream out, pass-through in and out, register port | 3.8, 4.2, 3.0 and 3.4, 20 ns | the lane's own budgets from the top's plan, met | met (setup and hold rows) | met | the lane's budgets, met / met |
-| Setup slack, slow corner, every mode | >= 0 | +0.184 ns | +0.104 ns | +0.086 ns | +0.054 / +0.415 ns (goal +0.05) |
-| Hold slack, fast corner, every mode | >= 0 | +0.049 ns | +0.055 ns | +0.068 ns | +0.099 / +0.066 ns (goal +0.03) |
-| Static IR drop at full load | 0.3% lane, 1.3% top (1.17% aimed) | 0.070% | 0.81% VDD, 0.72% VSS | 0.81% VDD, 0.72% VSS | 0.049% / 0.83% VDD, 0.64% VSS |
-| Combined drop at 1.25 times full load | 2% | | 1.09% VDD, 0.97% VSS, lane and top added (`make power-workloads`) | 1.10% VDD, 0.97% VSS, lane and top added (`make eco1-power-workloads`) | 1.10% VDD, 0.86% VSS (`make compact-checks`) |
-| DRC (kit deck, no waiver), LVS | clean | clean | clean | clean | clean / clean |
-| Electrical (slew, capacitance, fanout) | Liberty's and the SDC's limits | met | met, worst 284.1 fF of 300 and 1.798 ns of 2.507 | met, worst 284.2 fF of 300 and 1.837 ns of 2.507 | met / met, worst 286.1 fF of 300 and 1.913 ns of 2.507 |
-| Antennas | none | none | none | none | none / none |
-| Layers | lanes to TopMetal1, top signals to TopMetal1, TopMetal2 power only | signals Metal2 to Metal5, TopMetal1 power | signals Metal2 to TopMetal1, TopMetal2 power only (TM2.bR on the GDS passes) | unchanged, TM2.bR on the GDS passes | as 1.0; TM2.bR on the GDS passes |
-| Supply taps | five a rail on TopMetal2, three north and two south | | five a rail at the die edge (`make handoff-check`) | unchanged (`make eco1-handoff-check`) | five a rail, same x, north taps at y = 1509.54 um (`make compact-handoff-check`) |
-| Outline (goal) | 1,167,000 and 6,090,000 um2 | 1,166,797 um2 | 6,089,647 um2 | 6,089,647 um2 (unchanged) | 979,384 / 5,274,187 um2 (goals 980,000 and 5,280,000); lanes 1599.36 x 612.36 um, top 3479.52 x 1515.78 um, aspect 2.30 |
-| Clock slew at typical | <= 150 ps | 87.0 ps | 112.5 ps | 115.7 ps | 79.4 / 116.4 ps |
-| Port-register skew | 500 ps with macros | 343 ps | 446 ps | 466 ps | 225 / 322 ps |
-| Burst of 2,048 samples | 512 cycles | 512 (`bench_burst_cycles`) | 512 | 512 | 512 |
-| Same strip and cell four cycles later (single-cell mode, four-strip region) | state closes within 4 cycles | | `test=single_cell` passes (regions of 4 to 7 strips, 2,048 results checked) | passes | passes (release 1.1 bench) |
-| Input to output latency | <= 14 cycles | 11 | 11 | 11 | 11 |
-| Line and branch coverage | >= 90% | 100% and 98.1% | 100% and 99.2% | 100% and 99.2% | 100% and 98.1% / 100% and 99.2% |
-| Mutants caught, top bench alone (all, control) | 85%, 70% | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 | 29 of 30, 17 of 20 | 29 of 30, 18 of 20 at both levels |
-| Gate simulation from random starts | every run passes | 24 of 24 | 24 of 24 | 24 of 24 | 24 of 24 at both levels |
-| Idle and one-lane power against full load | 15% and 40% | | 5.3% idle, 29.3% one-lane cells, 28.1% one-lane total, whole block (`make power-workloads`) | 5.4% idle, 29.3% one-lane cells, 28.2% one-lane total, whole block (`make eco1-power-workloads`) | 5.1% idle, 29.4% one-lane cells, 28.2% one-lane total, whole block |
-| Flops behind clock gates (netlist checks) | >= 90% | 98.7% | 98.6% (9,136 of 9,266) | 98.6% (9,153 of 9,284) | 98.6% (9,153 of 9,284) without spares, 97.6% (9,153 of 9,379) with the 95 spare flops |
-| No SRAM selected in idle, none off-lane in one-lane load (netlist simulation) | none | | none selected | none selected | none selected |
-| Memory BIST on the final netlist | works | | passes, and finds a planted stuck bit | passes, reads ID 0x4b434c02, finds a planted stuck bit | passes, reads ID 0x4b434c02, finds a planted stuck bit |
-| Scan shift on the final netlist | works | every lane chain | all 15 chains at their traced lengths | all 15 chains at their traced lengths, chain 13 at 745 | all 15 chains, 12 x 646, 735, 736 and 61, spares left out by their tables |
-| ECO goals (cells added, removed, moved, resized; nets rerouted) | at most 400, 0, 0, 0; 1,060 | | | 190, 0, 0, 0; 699 | not an ECO release |
-| Cells (synthesized, placed) | | 14,392 and 16,613 | 6,308 and 11,159 | 6,379 and 11,362 | 14,392 and 17,133 / 6,379 and 11,564 |
-| Full-load power (typical corner) | | 36.85 mW | 170.3 mW with four lanes | 170.4 mW with four lanes | 37.00 / 170.5 mW |
-| Utilization, the floorplan check's measure | about 66% placed and 68% routed (2.0) | 57.4% routed | | | 66.9% placed and 69.3% routed / spine 30.0% placed and 35.0% routed |
-| Flat timing with the lanes, every mode | +0.05 ns setup, +0.03 ns hold (2.0) | | +0.022 / +0.008 ns | +0.006 / +0.028 ns | +0.309 / +0.034 ns routed; +0.037 ns hold after the tree (`make compact-flat-timing-cts`) |
-| Spare cells | about 1% of each level's cells, in a table | | | | 20 groups a lane (260 cells, 1.5%), 15 in the spine (195 cells, 1.7%), `runs/spares_*.tsv` |
-| Antenna rounds routed twice | none | | none | none | none in the development ECO (five rounds) |
+| Target | Required | Lane (1.0 and 1.1) | Top, release 1.0 | Top, release 1.1 | Release 2.0 (lane / top) | Release 2.1 (top; lanes of 2.0) |
+|---|---|---|---|---| --- | --- |
+| Clocks: core at the slow corner (1.08 V, 125 C), register port (asynchronous), scan shift | 118, 20 and 25 MHz, 0.25 ns setup and 50 ps hold uncertainty | core and shift met | all three met | all three met | all three met at both levels | all three met |
+| Modes signed off | functional, scan shift, memory BIST | all three | all three | all three | all three at both levels | all three |
+| Port budgets: samples in, stream out, pass-through in and out, register port | 3.8, 4.2, 3.0 and 3.4, 20 ns | the lane's own budgets from the top's plan, met | met (setup and hold rows) | met | the lane's budgets, met / met | met |
+| Setup slack, slow corner, every mode | >= 0 | +0.184 ns | +0.104 ns | +0.086 ns | +0.054 / +0.415 ns (goal +0.05) | +0.202 ns (goal +0.05) |
+| Hold slack, fast corner, every mode | >= 0 | +0.049 ns | +0.055 ns | +0.068 ns | +0.099 / +0.066 ns (goal +0.03) | +0.072 ns (goal +0.03) |
+| Static IR drop at full load | 0.3% lane, 1.3% top (1.17% aimed) | 0.070% | 0.81% VDD, 0.72% VSS | 0.81% VDD, 0.72% VSS | 0.049% / 0.83% VDD, 0.64% VSS | 0.84% VDD, 0.71% VSS |
+| Combined drop at 1.25 times full load | 2% | | 1.09% VDD, 0.97% VSS, lane and top added (`make power-workloads`) | 1.10% VDD, 0.97% VSS, lane and top added (`make eco1-power-workloads`) | 1.10% VDD, 0.86% VSS (`make compact-checks`) | 1.11% VDD, 0.94% VSS (`make compact-checks`) |
+| DRC (kit deck, no waiver), LVS | clean | clean | clean | clean | clean / clean | clean |
+| Electrical (slew, capacitance, fanout) | Liberty's and the SDC's limits | met | met, worst 284.1 fF of 300 and 1.798 ns of 2.507 | met, worst 284.2 fF of 300 and 1.837 ns of 2.507 | met / met, worst 286.1 fF of 300 and 1.913 ns of 2.507 | met, worst 287.2 fF of 300 and 1.933 ns of 2.507 |
+| Antennas | none | none | none | none | none / none | none |
+| Layers | lanes to TopMetal1, top signals to TopMetal1, TopMetal2 power only | signals Metal2 to Metal5, TopMetal1 power | signals Metal2 to TopMetal1, TopMetal2 power only (TM2.bR on the GDS passes) | unchanged, TM2.bR on the GDS passes | as 1.0; TM2.bR on the GDS passes | as 2.0; TM2.bR on the GDS passes |
+| Supply taps | five a rail on TopMetal2, three north and two south | | five a rail at the die edge (`make handoff-check`) | unchanged (`make eco1-handoff-check`) | five a rail, same x, north taps at y = 1509.54 um (`make compact-handoff-check`) | as 2.0 (`make compact-handoff-check`) |
+| Outline (goal) | 1,167,000 and 6,090,000 um2 | 1,166,797 um2 | 6,089,647 um2 | 6,089,647 um2 (unchanged) | 979,384 / 5,274,187 um2 (goals 980,000 and 5,280,000); lanes 1599.36 x 612.36 um, top 3479.52 x 1515.78 um, aspect 2.30 | 5,274,187 um2, unchanged |
+| Clock slew at typical | <= 150 ps | 87.0 ps | 112.5 ps | 115.7 ps | 79.4 / 116.4 ps | 122.0 ps |
+| Port-register skew | 500 ps with macros | 343 ps | 446 ps | 466 ps | 225 / 322 ps | 452 ps |
+| Burst of 2,048 samples | 512 cycles | 512 (`bench_burst_cycles`) | 512 | 512 | 512 | 512 |
+| Same strip and cell four cycles later (single-cell mode, four-strip region) | state closes within 4 cycles | | `test=single_cell` passes (regions of 4 to 7 strips, 2,048 results checked) | passes | passes (release 1.1 bench) | passes (release 2.1 bench) |
+| Input to output latency | <= 14 cycles | 11 | 11 | 11 | 11 | 11 |
+| Line and branch coverage | >= 90% | 100% and 98.1% | 100% and 99.2% | 100% and 99.2% | 100% and 98.1% / 100% and 99.2% | 100% and 99.2% |
+| Mutants caught, top bench alone (all, control) | 85%, 70% | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 | 29 of 30, 17 of 20 | 29 of 30, 18 of 20 at both levels | 29 of 30, 18 of 20 |
+| Gate simulation from random starts | every run passes | 24 of 24 | 24 of 24 | 24 of 24 | 24 of 24 at both levels | 24 of 24 |
+| Idle and one-lane power against full load | 15% and 40% | | 5.3% idle, 29.3% one-lane cells, 28.1% one-lane total, whole block (`make power-workloads`) | 5.4% idle, 29.3% one-lane cells, 28.2% one-lane total, whole block (`make eco1-power-workloads`) | 5.1% idle, 29.4% one-lane cells, 28.2% one-lane total, whole block | 5.2% idle, 29.5% one-lane cells, 28.3% one-lane total, whole block |
+| Flops behind clock gates (netlist checks) | >= 90% | 98.7% | 98.6% (9,136 of 9,266) | 98.6% (9,153 of 9,284) | 98.6% (9,153 of 9,284) without spares, 97.6% (9,153 of 9,379) with the 95 spare flops | 98.6% (9,153 of 9,286) without spares, 97.6% (9,153 of 9,381) with them |
+| No SRAM selected in idle, none off-lane in one-lane load (netlist simulation) | none | | none selected | none selected | none selected | none selected |
+| Memory BIST on the final netlist | works | | passes, and finds a planted stuck bit | passes, reads ID 0x4b434c02, finds a planted stuck bit | passes, reads ID 0x4b434c02, finds a planted stuck bit | passes, reads ID 0x4b434c02, finds a planted stuck bit |
+| Scan shift on the final netlist | works | every lane chain | all 15 chains at their traced lengths | all 15 chains at their traced lengths, chain 13 at 745 | all 15 chains, 12 x 646, 735, 736 and 61, spares left out by their tables | all 15 chains, 12 x 646, 735, 736 and 63 |
+| ECO goals (cells added, removed, moved, resized; nets rerouted) | at most 400, 0, 0, 0; 1,060 | | | 190, 0, 0, 0; 699 | not an ECO release | not an ECO release |
+| Cells (synthesized, placed) | | 14,392 and 16,613 | 6,308 and 11,159 | 6,379 and 11,362 | 14,392 and 17,133 / 6,379 and 11,564 | 6,388 and 11,456 |
+| Full-load power (typical corner) | | 36.85 mW | 170.3 mW with four lanes | 170.4 mW with four lanes | 37.00 / 170.5 mW | 170.4 mW |
+| Utilization, the floorplan check's measure | about 66% placed and 68% routed (2.0) | 57.4% routed | | | 66.9% placed and 69.3% routed / spine 30.0% placed and 35.0% routed | spine 29.9% placed |
+| Flat timing with the lanes, every mode | +0.05 ns setup, +0.03 ns hold (2.0) | | +0.022 / +0.008 ns | +0.006 / +0.028 ns | +0.309 / +0.034 ns routed; +0.037 ns hold after the tree (`make compact-flat-timing-cts`) | +0.110 / +0.031 ns routed; +0.061 ns hold after the tree |
+| Spare cells | about 1% of each level's cells, in a table | | | | 20 groups a lane (260 cells, 1.5%), 15 in the spine (195 cells, 1.7%), `runs/spares_*.tsv` | 15 in the spine (195 cells), the table of 2.0 |
+| Antenna rounds routed twice | none | | none | none | none in the development ECO (five rounds) | none (five rounds) |
 
 The limiting paths are, in the lane, `in_valid` to the enable of the first
 stage's clock gate (`u_datapath.g_stage_gate[0]`, 5.0 ns of input budget
@@ -160,7 +184,46 @@ with top drops of 0.833%/0.639%, 0.503%/0.422% and 0.555%/0.468% (VDD/VSS).
 The whole block draws 170.51, 4.87 and 48.13 mW, and the combined drop at
 1.25 times full load is 1.10% (VDD) and 0.86% (VSS).
 
+Release 2.1 (`make compact-checks` on the development build of df0773d,
+same bench runs, lanes of 2.0): the top draws 170.41, 151.06 and 156.14 mW
+with all four lanes at full load, with drops of 0.837%/0.705%,
+0.523%/0.463% and 0.597%/0.522% (VDD/VSS). The whole block draws 170.41,
+4.94 and 48.18 mW, and the combined drop at 1.25 times full load is 1.11%
+(VDD) and 0.94% (VSS).
+
 ## Closed and open
+
+Release 2.1, done:
+
+- The register port's split answer is mended in the RTL patch of release
+  2.1 (`eco/2.1/rtl.patch`): each register that takes a level which the
+  core reset clears takes it alone, and the acknowledge reaches the request
+  and the read data through `ack_seen`, which the core reset does not clear.
+  The crossing configuration lists the acknowledge synchronizer with three
+  stages and says what holds in the core reset's reason; the crossing check
+  passes. Review row D1.
+- `make regport-skew` runs the port and the core-side control with a
+  modelled skew at the port's registers and sweeps `rst_n` across the
+  answering edge: 2943 cases, 0 failing on release 2.1. Its fault case
+  `make regport-skew-fault` fails on release 2.0's port (1377 of 3771 cases,
+  second acknowledges and lost requests), and `test=resets` sweeps the same
+  race at the pins (`runs/kinglet_cal_regport.rst`).
+- The compact top built again on the 2.1 sources with the lanes of 2.0:
+  SIGNOFF PASS of `kinglet_cal-compact` and `make compact-checks: PASS`.
+  The lane, rebuilt beside it, gave release 2.0's figures and spare table.
+- `flow/top/hold_branch.tcl` compares each move of a hold cell with the
+  register's setup and hold before it and puts back a move that leaves
+  either worse (hold only when also below the flow's margin). A probe on a
+  copy of the tree database exercised both the keep and the put-back path;
+  in the 2.1 top's own run no hold cell sat at a D pin, so nothing moved.
+- CI (`make test`) now runs the bench, mutants and coverage of the delivered
+  sources (release 2.1), the reset-race bench and its fault case, and
+  `signoff run --early` on the placed compact lane and on a stand-in
+  netlist of the compact top, besides the checks of 1.0 and 1.1. `.ci/run`
+  passed with an empty HOME on clean clones of c053d52 (563 s) and ccce4ce
+  (698 s), each beside a layout run.
+- The specification and the interface state thirteen cases that a reader
+  had to guess, in the sentences where they are looked up.
 
 Release 2.0, done:
 
@@ -259,13 +322,19 @@ Release 1.1, done:
 
 Open:
 
-- Release 2.0 margins that pass their floors by little: the lane's setup
-  +0.054 ns (goal +0.05, the root-gate enable from `in_valid`), flat hold
-  +0.034 ns (floor +0.03, `pt_in_data[104]` into the first pass-through
-  stage). Delaying the lanes' output hold paths by the branch rule raised
-  the flat hold after the tree from +0.037 to +0.065 ns on a copy of the
-  database, but is not in the flow of 2.0.
-- Release 2.0's spares are 1.5% (lane) and 1.7% (top) of the placed cells
+- Releases 1.0, 1.1 and 2.0 keep the register port's split answer. Their
+  sources, builds and sign-off are unchanged.
+- Release 2.1 margins that pass their floors by little: flat hold +0.031 ns
+  after routing (floor +0.03, `pt_in_data[127]` into
+  `u_pass.stage1_data[127]`, +0.061 ns after the tree), the lane's setup
+  +0.054 ns (goal +0.05, the root-gate enable from `in_valid`), and the
+  top's port-register skew 452 ps of 500 (`u_input.slot_strip[8]` early,
+  release 2.0: 322 ps). Flat setup is +0.110 ns (2.0: +0.309) and the top's
+  setup +0.202 ns (2.0: +0.415); the hold-branch step found no hold cell at
+  a D pin this time. Delaying the lanes' output hold paths by the branch
+  rule raised release 2.0's flat hold after the tree from +0.037 to
+  +0.065 ns on a copy of the database, but is not in the flow.
+- The spares of 2.0 and 2.1 are 1.5% (lane) and 1.7% (top) of the placed cells
   with their ties, above the plan's about 1%, since the review sized them
   at 20 and 15 flops.
 - Margins are thin in places: release 1.0 flat hold +0.008 ns (a reset
@@ -317,7 +386,7 @@ gigabytes.
 
 | Command | What it does |
 |---|---|
-| `make test` | The test command, as CI runs it: bench, mutants and coverage on the RTL, the bench of release 1.1, the lane flow through placement with its floorplan, pin, scan and constraint checks, the top's constraint check, and the compact lane of release 2.0 through placement with its floorplan check |
+| `make test` | The test command, as CI runs it: the benches of releases 1.0 and 1.1, the bench, mutants and coverage of release 2.1's sources, the register port's reset race and its fault case, the 1.0 lane through placement with its floorplan, pin, scan and constraint checks and the 1.0 top's constraint check, the compact lane through placement with its floorplan and early checks, and the compact top's early checks on a stand-in netlist |
 | `make bench` | The self-checking testbench (twelve runs) through `signoff --only lock,design,bench` |
 | `make lane-eco lane-views` | The lane from RTL to its ECO'd GDS and its LEF and Liberty views |
 | `make top-eco` | The top on the lane views, to its ECO'd GDS |
@@ -335,13 +404,17 @@ gigabytes.
 | `make top-eco1` | The ECO of release 1.1 on the released top, to its GDS |
 | `make eco1-checks` | Every own check of release 1.1 on the ECO's files, its fault cases and hand-off views |
 | `make signoff-eco1` | Release 1.0 from a clean checkout, the ECO, sign-off of the lane and both tops, the 1.0 workloads and every 1.1 check; passes only on SIGNOFF PASS of the lane and both tops (`SIGNOFF_FLAGS=--release` for a release) |
-| `make compact-lane-views` | The compact lane of release 2.0 from RTL to its ECO'd GDS and views, in `build/kcal_lane_compact` (any lane stage as `make compact-lane-STAGE`) |
-| `make compact-top-eco` | The compact top on the compact lane's views, to its ECO'd GDS, in `build/kinglet_cal_compact` (any top stage as `make compact-top-STAGE`) |
+| `make compact-source` | Release 2.1's sources: release 1.1's patched copy with `eco/2.1/` applied, in `build/compact/src` |
+| `make compact-bench compact-mutants compact-coverage` | Bench, mutants and coverage of release 2.1's sources |
+| `make regport-skew` | The register port with a modelled skew at its registers, `rst_n` swept across the answering edge (`make regport-skew-fault` shows release 2.0's port fail) |
+| `make compact-early-lane compact-early-top` | `signoff run --early` on the placed compact lane and on a stand-in netlist of the compact top |
+| `make compact-lane-views` | The compact lane of releases 2.0 and 2.1 from RTL to its ECO'd GDS and views, in `build/kcal_lane_compact` (any lane stage as `make compact-lane-STAGE`) |
+| `make compact-top-eco` | The compact top of release 2.1 on the compact lane's views, to its ECO'd GDS, in `build/kinglet_cal_compact` (any top stage as `make compact-top-STAGE`) |
 | `make signoff-lane-compact signoff-top-compact` | Sign-off of `kcal_lane-compact` and `kinglet_cal-compact` |
-| `make compact-checks` | Every own check of release 2.0 on its files, with its fault cases and hand-off views |
+| `make compact-checks` | Every own check of the compact build on its files, with its fault cases, the reset-race bench and hand-off views |
 | `make compact-top-ir` | Static drop of the compact top's first placement at release 1.1's power |
 | `make compact-pictures` | Placement, congestion and layout pictures of both compact levels |
-| `make signoff-compact` | Release 2.0 from a clean checkout: both compact levels, their sign-off and every 2.0 check; passes only on SIGNOFF PASS of both (`SIGNOFF_FLAGS=--release` for a release) |
+| `make signoff-compact` | Release 2.1 from a clean checkout: both compact levels, their sign-off and every check of the compact build; passes only on SIGNOFF PASS of both (`SIGNOFF_FLAGS=--release` for a release) |
 
 Stages rerun when the content of their inputs changes, not their dates.
 
@@ -353,12 +426,14 @@ Stages rerun when the content of their inputs changes, not their dates.
 | `model/` | Bit-exact reference model |
 | `tb/` | Top-level testbench, lane-level testbench and SRAM models |
 | `constraints/` | SDC per level and mode |
-| `flow/lane/`, `flow/top/` | ORFS configurations (release 2.0's in `compact.mk` and `compact_eco.mk`), hook scripts and make rules |
-| `flow/compact/` | Make rules and own checks of release 2.0 |
+| `flow/lane/`, `flow/top/` | ORFS configurations (the compact outline's in `compact.mk` and `compact_eco.mk`), hook scripts and make rules |
+| `flow/compact/` | Make rules and own checks of the compact outline (releases 2.0 and 2.1) |
 | `flow/spares/` | Spare-cell placement |
 | `flow/handoff/` | Hand-off views |
 | `flow/checks/` | Floorplan and pin check, flat timing, flat clock tree, worst paths, workload power table, views check, TM2.bR on the GDS |
 | `tests/netlist/` | Netlist checks and their deliberate faults (in `tests/cases/`) |
+| `tests/regport/` | The register port's reset-race bench with its modelled skew |
+| `eco/` | RTL, model and bench patches of release 1.1, and of release 2.1 in `eco/2.1/` |
 | `signoff/` | Sign-off configurations, locked limits and open items |
 | `doc/` | Specification, interface, integration notes, hand-off views, design review |
 | `runs/` | Table of runs, run records, pictures |
