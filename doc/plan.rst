@@ -953,8 +953,8 @@ takes it alone:
        reset
      - ``forward_request``, ``reg_ack`` and the read-data gate
    * - ``core_running``
-     - constant 1, cleared by the core reset, so it is low from the reset
-       until the first ``reg_clk`` edge after it
+     - constant 1, cleared by the core reset, so it is low from the reset's
+       assertion until the first ``reg_clk`` edge after the reset ends
      - ``reg_ack`` alone
    * - ``forward_request``
      - the idle synchronizer's output
