@@ -319,10 +319,8 @@ it. Runs are named by their plusargs
        synchronizers at any point of a ``reg_clk`` cycle, and the
        acknowledge reached ``forward_request``, ``reg_ack`` and the
        read-data gate through logic. With ``rst_n`` falling just before the
-       answering edge, ``reg_ack`` could rise while the request stayed
-       forwarded, so the core acknowledged the access again after its reset
-       and the next request received that acknowledge and was lost
-       (releases 1.0, 1.1 and 2.0).
+       answering edge, these registers could split the answer (releases
+       1.0, 1.1 and 2.0; outcome in the interface, Where requests meet).
      - Release 2.1: a register that takes a level which the core reset
        clears takes it alone (``reg_ack`` takes ``core_running``,
        ``forward_request`` the idle level), and the acknowledge reaches the

@@ -1002,12 +1002,30 @@ Release 2.1
 -----------
 
 Release 2.1 mends the register port's answer when ``rst_n`` falls just
-before it (specification, Release 2.1). Releases 1.0, 1.1 and 2.0 keep that
-fault: a core reset a fraction of a nanosecond before the answering
-``reg_clk`` edge can give ``reg_ack`` while the request stays forwarded, and
-your next request can then take the second acknowledge of the old access
-and be lost. If you keep one of those releases, leave ``reg_req`` low from
-``rst_n`` falling until the core is out of reset.
+before it (specification, Release 2.1). Releases 1.0, 1.1 and 2.0 keep the
+split answer that the interface describes (Where requests meet, ``rst_n``
+alone while a register access is in progress). If you keep one of those
+releases, do this whenever ``rst_n`` falls while ``reg_req`` is high:
+
+- Take no read data from that access, since it can be acknowledged with the
+  previous access's ``reg_rdata``. Read the register again after the wait.
+- Ignore a ``reg_ack`` that rises while ``reg_req`` is low.
+- Raise the next request only after the fifth rising ``reg_clk`` edge that
+  comes seven ``clk`` periods (59.3 ns at 118 MHz) or more after ``rst_n``
+  rises.
+
+The wait follows the second acknowledge through its stages. From ``rst_n``
+rising to the core's acknowledge of the repeated access there are up to
+seven ``clk`` edges: two for the core reset synchronizer and one more if the
+first edge after ``rst_n`` rises meets its removal window, two for the
+request synchronizer, one to execute and one to acknowledge. The port then needs up to five ``reg_clk``
+edges: one that may miss the acknowledge, two synchronizer stages, the edge
+that raises ``reg_ack`` and the edge that lowers it again. A request raised
+after that is forwarded once the core is idle. The wait holds for register
+addresses (``0x0000`` to ``0x7fff``) only. A table access that ``rst_n`` met
+is repeated like any table access and waits for its lane (interface, Where
+requests meet), so no wait counted from ``rst_n`` holds while samples keep
+reaching that lane, and these releases have no host-side workaround for it.
 
 Release 2.1 keeps the lanes, the outline, the pins, the taps and the
 register map of release 2.0, and its top is a new layout of the same
@@ -1023,7 +1041,7 @@ floorplan. What changes for you:
      - two ``reg_clk`` synchronizer stages
      - one ``reg_clk`` cycle later (``ack_seen``)
    * - ``rst_n`` meeting an answer
-     - can split it (second acknowledge, lost next request)
+     - can split it (interface, Where requests meet)
      - the access runs again and is acknowledged once; ``reg_rdata`` may
        change without ``reg_ack``
    * - Scan chain 14 (``reg_clk``)
@@ -1107,7 +1125,7 @@ What was not run
   not judge reset-domain crossings. Release 2.1's register port is tested
   with a modelled skew at its registers (``make regport-skew``), and
   releases 1.0, 1.1 and 2.0 keep the split answer that this test finds in
-  them (specification, Release 2.1).
+  them (interface, Where requests meet).
 
 Runs behind the figures
 -----------------------

@@ -413,11 +413,17 @@ Where requests meet
        side. In release 2.1, when the reset meets the answer of an access
        that the core has already executed, ``reg_rdata`` takes that answer's
        data without ``reg_ack``, and the access is then executed again and
-       acknowledged. Releases 1.0, 1.1 and 2.0 can split that answer: with
-       the reset a fraction of a nanosecond before the answering edge,
-       ``reg_ack`` can rise while the request is still forwarded, so the
-       core acknowledges the access a second time and the host's next
-       request can receive that acknowledge and be lost.
+       acknowledged. Releases 1.0, 1.1 and 2.0 can split that answer when
+       the reset falls a fraction of a nanosecond before the answering
+       edge: ``reg_ack`` can rise while the request is still forwarded, and
+       the access itself can be acknowledged with the previous access's
+       ``reg_rdata``. The core then executes the access again after its
+       reset and acknowledges it a second time, so ``reg_ack`` rises once
+       more with ``reg_req`` low. A request raised before that second
+       acknowledge has fallen receives it, with the repeated access's
+       ``reg_rdata``, and is never forwarded, so a write in it is lost. The
+       integration notes (Release 2.1) give the host's wait for those
+       releases.
    * - ``reg_rst_n`` alone while a register access is in progress
      - The access is abandoned. If the core had already taken it, it
        completes without an acknowledgement, else it never runs. A request

@@ -933,11 +933,10 @@ point of a ``reg_clk`` cycle, so that an acknowledge that the reset cut short
 is never answered. In releases 1.0, 1.1 and 2.0 the cleared acknowledge also
 reached ``forward_request``, ``reg_ack`` and the read-data gate through logic.
 With ``rst_n`` falling just before the answering edge, these registers could
-take different values, and ``reg_ack`` could rise while the request stayed
-forwarded. The core then ran the access again and acknowledged it a second
-time, and the host's next request received that acknowledge with the old
-read data and was never forwarded. Zero-delay simulation clears every
-register in one event and does not show it.
+take different values and split the answer; the interface gives what the
+host then sees (Where requests meet, ``rst_n`` alone while a register access
+is in progress). Zero-delay simulation clears every register in one event
+and does not show it.
 
 In release 2.1 a register that takes a level which the core reset clears
 takes it alone:

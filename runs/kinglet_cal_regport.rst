@@ -97,12 +97,99 @@ passes, since it cannot model the skew. The crossing check passes on the 2.1
 top's placed database with the acknowledge synchronizer listed at three
 stages and the read data qualified by ``ack_seen``.
 
+Host wait for releases 1.0, 1.1 and 2.0
+---------------------------------------
+
+The integration notes first told a host of the earlier releases to leave
+``reg_req`` low from ``rst_n`` falling until the core is out of reset. That
+wait does not hold. After a split answer the port stays busy with the request
+forwarded, and the core's repeat of the access reaches ``reg_ack`` through
+the core's request synchronizer, the access and the acknowledge
+synchronizer. A request raised in the first ``reg_clk`` cycles after the core
+leaves reset takes that acknowledge. The documents also left out that the
+access which the reset met can itself be acknowledged with the previous
+access's ``reg_rdata`` (918 of the 3771 cases of ``make
+regport-skew-fault``). The interface's row for ``rst_n`` alone while a
+register access is in progress now describes the fault in full, the other
+documents point there, and the integration notes give a wait derived from
+those stages: the fifth rising ``reg_clk`` edge that comes seven ``clk``
+periods or more after ``rst_n`` rises.
+
+A probe checked the wait on release 2.0's port and control
+(``build/eco1/src``) on 2026-12-28, with the sources of commit 9aed08a. It
+is the unit bench with ``runs/kinglet_cal_regport_wait.patch``, which makes
+B wait after ``rst_n`` and takes the ``reg_clk`` period, its phase and the
+length of ``rst_n`` as plusargs; it is not a make target. Mode 1 raises B
+1 ns after the N-th rising ``reg_clk`` edge that comes seven ``clk`` periods
+or more after ``rst_n`` rises. Mode 2 raises B on falling edge N + 1 after
+the core reset synchronizer releases. Phases were 3.3, 11.0, 19.7, 27.1 and
+40.9 ns, scaled to the period, and ``rst_n`` was low for 33.896 ns (four
+``clk`` cycles) plus 0 to 7 eighths of a ``reg_clk`` period. Each run on
+release 2.0 has 3771 cases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Wait
+     - ``reg_clk``
+     - Runs
+     - Runs that lose B
+   * - mode 2, N = 0 and N = 1
+     - 20 MHz
+     - 5 each (phases, four-cycle ``rst_n``)
+     - all, 612 cases each
+   * - mode 2, N = 2 and N = 3
+     - 20 MHz
+     - 5 each
+     - none
+   * - mode 1, 3 edges
+     - 20 MHz
+     - 40 (phases x lengths)
+     - 21, 11,532 cases in all
+   * - mode 1, 3 edges
+     - 10 and 4 MHz
+     - 40 each
+     - none
+   * - mode 1, 4 and 5 edges
+     - 20, 10 and 4 MHz
+     - 40 each
+     - none
+   * - mode 1, 0 and 5 edges, release 2.1 (``build/compact/src``)
+     - 20 MHz
+     - 20 each (phases x four lengths)
+     - none; ``regport: PASS`` in all 40
+
+At 20 MHz with three edges, the third edge can be the one on which the
+repeat's acknowledge raises ``reg_ack``, and B, raised while ``reg_ack`` is
+high, takes it. Zero-delay simulation has no metastability, so the least
+count that the probe finds lacks the two margins of the notes: one ``clk``
+edge for the core reset synchronizer's removal window and one ``reg_clk``
+edge that may miss the acknowledge. Every 2.0 run still had the access's
+wrong read data and the extra acknowledge (918 cases each; 306 extra
+acknowledges with mode 2, N = 0), which no wait avoids: the notes tell the
+host to read again and to ignore a ``reg_ack`` with ``reg_req`` low. Table
+accesses were not probed; the notes state that no wait holds for them.
+
+Core reset crossing reason
+--------------------------
+
+The reason that the sign-off configuration of the 2.1 top gave for the core
+reset's crossing said that ``core_running``'s constant input keeps the
+reset's release from making it metastable. Its input is 1 and its reset value
+0, so a release inside its recovery or removal window can. The reason now
+says why that is safe: ``reg_ack`` reads ``core_running`` only with
+``answer``, which is 0 on the ``reg_clk`` edge after the one that takes the
+release, because ``ack_seen`` has just copied the cleared synchronizer. With
+the new reason the crossing check passed on the development database
+(``signoff run --only crossings``, 2026-12-28), and the release run of
+release 2.1 records the whole sign-off (``runs/release_2_1.rst``).
+
 Not covered
 -----------
 
-- The skew model covers the core reset's fall. Its release, synchronous to
-  ``clk``, reaches ``core_running`` with a constant input and is listed in
-  the crossing configuration with its reason, but no bench moves it across a
+- The skew model covers the core reset's fall. Its release can make
+  ``core_running`` metastable; the crossing reason gives why ``reg_ack``
+  does not read it then, but no bench moves the release across a
   ``reg_clk`` edge.
 - The unit bench names the registers that it mixes. A register added on
   these paths later has to be added to its list.

@@ -57,3 +57,5 @@ regport-skew,kinglet_cal_compact,bench,5ab81f1,,,,,,,"make regport-skew on the 2
 compact-lane-2.1,kcal_lane_compact,signoff,df0773d,0.054,0,0.099,0,0,277422,"lane rebuilt beside the 2.1 top: SIGNOFF PASS kcal_lane-compact (--record) with release 2.0's figures and spare table"
 compact-top-2.1,kinglet_cal_compact,signoff,df0773d,0.202,0,0.072,0,0,199967,"SIGNOFF PASS kinglet_cal-compact (30 passed, --record) on the 2.1 sources: 5,274,187 um2, port skew 452 ps, IR 0.84%, 170.41 mW; flat +0.110 / +0.031 ns; compact-checks PASS; five antenna rounds, none routed twice"
 release-2.1,both,signoff,df0773d,0.202,0,0.072,0,0,199967,"make signoff-compact SIGNOFF_FLAGS=--release on a clean clone in 129 minutes: SIGNOFF PASS kcal_lane-compact (30) and kinglet_cal-compact (31), compact-checks PASS with regport-skew; databases equal the development build"
+regport-host-wait,kinglet_cal_compact,bench,9aed08a,,,,,,,"probe of the host wait on release 2.0's port (runs/kinglet_cal_regport_wait.patch): 3 edges after 7 clk periods lose B in 21 of 40 runs at 20 MHz; 4 and 5 edges lose none at 20, 10 and 4 MHz; release 2.1 PASS in 40 runs"
+top-2.1-crossing-reason,kinglet_cal_compact,signoff,9aed08a,,,,,,,"signoff run --only crossings with the corrected core reset reason on the 2.1 development database: crossings pass (PARTIAL, 1 passed)"

@@ -103,7 +103,7 @@ reason = "each reset pin is asserted asynchronously and released through its own
 scheme = "other"
 from = ["u_core_reset.chain"]
 to = ["u_regport.u_ack_sync.*", "u_regport.u_idle_sync.*", "u_regport.core_running"]
-reason = "the core reset clears the acknowledge and idle synchronizers and core_running at once, so an access that the core reset cut short is never answered. Each register that these clears reach through logic takes one of them alone (forward_request the idle level, reg_ack core_running), and the acknowledge stage reaches only the register ack_seen, so the port's registers never split an answer. The acknowledge and idle inputs are 0 when the core reset ends, and core_running's input is constant, so its release cannot make a stage metastable."
+reason = "the core reset clears the acknowledge and idle synchronizers and core_running at once, so an access that the core reset cut short is never answered. Each register that these clears reach through logic takes one of them alone (forward_request the idle level, reg_ack core_running), and the acknowledge stage reaches only the register ack_seen, so the port's registers never split an answer. The acknowledge and idle inputs are 0 when the core reset ends, so its release cannot make a synchronizer stage metastable. core_running's input is 1, so its release can make core_running metastable. reg_ack takes core_running only with answer, and answer is 0 on the reg_clk edge after the one that takes the release, because on that edge ack_seen copies the acknowledge synchronizer's output, which the reset still held at 0. core_running therefore settles for a whole reg_clk cycle before any edge reads it with answer high."
 
 [[crossing]]
 scheme = "static"

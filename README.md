@@ -15,11 +15,11 @@ BIST, resets and clock gating.
 
 **Status.** Release 2.1 is release 2.0 with the register port mended. In
 releases 1.0, 1.1 and 2.0 a core reset that falls just before the answering
-`reg_clk` edge can split the register port's answer: `reg_ack` rises while
-the request stays forwarded, the core acknowledges the access again after
-its reset, and the host's next request takes that acknowledge and is lost.
-Those three releases keep this fault (specification, Release 2.1;
-`runs/kinglet_cal_regport.rst`). Release 2.1 keeps release 2.0's compact
+`reg_clk` edge can split the register port's answer. The interface says
+what the host then sees (Where requests meet, `rst_n` alone while a
+register access is in progress), and the integration notes (Release 2.1)
+give the host's wait for those releases. Those three releases keep this
+fault (`runs/kinglet_cal_regport.rst`). Release 2.1 keeps release 2.0's compact
 lanes and builds the top again from RTL to GDS in the same outline, with
 the patch `eco/2.1/rtl.patch` on release 1.1's sources. Release 2.1 is
 commit df0773d, signed off by a clean-checkout release run
@@ -205,9 +205,10 @@ Release 2.1, done:
 - `make regport-skew` runs the port and the core-side control with a
   modelled skew at the port's registers and sweeps `rst_n` across the
   answering edge: 2943 cases, 0 failing on release 2.1. Its fault case
-  `make regport-skew-fault` fails on release 2.0's port (1377 of 3771 cases,
-  second acknowledges and lost requests), and `test=resets` sweeps the same
-  race at the pins (`runs/kinglet_cal_regport.rst`).
+  `make regport-skew-fault` fails on release 2.0's port (1377 of 3771
+  cases: wrong read data, second acknowledges and lost requests), and
+  `test=resets` sweeps the same race at the pins
+  (`runs/kinglet_cal_regport.rst`).
 - The compact top built again on the 2.1 sources with the lanes of 2.0:
   SIGNOFF PASS of `kinglet_cal-compact` and `make compact-checks: PASS`.
   The lane, rebuilt beside it, gave release 2.0's figures and spare table.
