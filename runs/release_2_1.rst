@@ -1,10 +1,15 @@
 Release 2.1
 ===========
 
-Release 2.1 is commit df0773d. It is release 2.0 with the register port's
+Release 2.1 is commit 7f3d00c. It is release 2.0 with the register port's
 answer mended (``eco/2.1/rtl.patch``, record ``runs/kinglet_cal_regport.rst``):
 the lanes of 2.0 and a top built again from RTL to GDS in the compact
 outline, signed off as ``kcal_lane-compact`` and ``kinglet_cal-compact``.
+Release 2.1 was first released as commit df0773d. The build inputs of
+7f3d00c differ from those of df0773d only in the reason that the top's
+sign-off configuration gives for the core reset's crossing, which was
+corrected (``runs/kinglet_cal_regport.rst``, Core reset crossing reason),
+so 7f3d00c was released again (Release run of 7f3d00c, below).
 
 How it was built
 ----------------
@@ -46,6 +51,33 @@ of 9965c3c, before its put-back found the moved cell by the branch pin
 (c053d52). No hold cell sat at a D pin in that stage, so neither version
 moved a cell, and the release run's ``4_cts.odb`` equals the development
 one.
+
+Release run of 7f3d00c
+----------------------
+
+A clean clone of 7f3d00c, with ``build/`` a link to an empty folder, ran
+``make signoff-compact SIGNOFF_FLAGS=--release`` on 2026-12-28 from 06:51
+to 08:50 (119 minutes, 8 threads for each flow) and exited 0 (log
+``/var/cache/kcal_logs/s10_rel21b.log`` on the build machine, not kept in
+the repository)::
+
+    SIGNOFF PASS kcal_lane-compact: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS kinglet_cal-compact: 31 passed; not applicable: frozen, rebuilt, faults
+    regport: 2943 cases, 0 failing
+    compact-checks: PASS
+
+Part of it shared the machine with a CI run (``.ci/run`` with an empty HOME
+on a clone of 7f3d00c, passed in 558 s). The log holds five ``route_watch:
+exit status 0`` lines and no ``stopping process group`` or ``routed again``
+line. Against the release run of df0773d, every file of both levels'
+``results`` folders is equal except these: the lane's ODB files and GDS,
+which differ in their digests while its ``6_final.v`` and ``6_final.def``
+are equal, as before; the SPEF files, which differ in their date line; both
+GDS files of the hand-off, which are equal with the date fields of their
+library and structure records set to zero; and the top's synthesized
+netlist, which differs in the build folder named in its source attributes.
+Every figure in both sign-off reports is equal, except the seconds that
+the RTL simulation took.
 
 Figures
 -------

@@ -59,3 +59,4 @@ compact-top-2.1,kinglet_cal_compact,signoff,df0773d,0.202,0,0.072,0,0,199967,"SI
 release-2.1,both,signoff,df0773d,0.202,0,0.072,0,0,199967,"make signoff-compact SIGNOFF_FLAGS=--release on a clean clone in 129 minutes: SIGNOFF PASS kcal_lane-compact (30) and kinglet_cal-compact (31), compact-checks PASS with regport-skew; databases equal the development build"
 regport-host-wait,kinglet_cal_compact,bench,9aed08a,,,,,,,"probe of the host wait on release 2.0's port (runs/kinglet_cal_regport_wait.patch): 3 edges after 7 clk periods lose B in 21 of 40 runs at 20 MHz; 4 and 5 edges lose none at 20, 10 and 4 MHz; release 2.1 PASS in 40 runs"
 top-2.1-crossing-reason,kinglet_cal_compact,signoff,9aed08a,,,,,,,"signoff run --only crossings with the corrected core reset reason on the 2.1 development database: crossings pass (PARTIAL, 1 passed)"
+release-2.1-7f3d00c,both,signoff,7f3d00c,0.202,0,0.072,0,0,199967,"make signoff-compact SIGNOFF_FLAGS=--release on a clean clone of 7f3d00c (corrected core reset crossing reason) in 119 minutes: SIGNOFF PASS kcal_lane-compact (30) and kinglet_cal-compact (31), compact-checks PASS; databases and sign-off figures equal df0773d's release run"

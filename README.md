@@ -19,16 +19,20 @@ releases 1.0, 1.1 and 2.0 a core reset that falls just before the answering
 what the host then sees (Where requests meet, `rst_n` alone while a
 register access is in progress), and the integration notes (Release 2.1)
 give the host's wait for those releases. Those three releases keep this
-fault (`runs/kinglet_cal_regport.rst`). Release 2.1 keeps release 2.0's compact
-lanes and builds the top again from RTL to GDS in the same outline, with
-the patch `eco/2.1/rtl.patch` on release 1.1's sources. Release 2.1 is
-commit df0773d, signed off by a clean-checkout release run
+fault (`runs/kinglet_cal_regport.rst`). Release 2.1 keeps release 2.0's
+compact lanes and builds the top again from RTL to GDS in the same outline,
+with the patch `eco/2.1/rtl.patch` on release 1.1's sources. Release 2.1 is
+commit 7f3d00c, signed off by a clean-checkout release run
 (`runs/release_2_1.rst`): `make signoff-compact SIGNOFF_FLAGS=--release` on
 a clean clone with an empty build folder built both compact levels, gave
 SIGNOFF PASS of `kcal_lane-compact` and `kinglet_cal-compact` with
 `--release`, and passed every own check of the compact build, its fault
 cases, the reset-race bench and hand-off views (`compact-checks: PASS`) in
-129 minutes, with the databases of the development build bit for bit. The
+119 minutes. It was first released as df0773d (129 minutes, databases of
+the development build bit for bit); 7f3d00c differs from it in build inputs
+only by the corrected reason for the core reset's crossing in the top's
+sign-off configuration, and its release run gave the same databases and
+sign-off figures (dates and digests of GDS and lane ODB files aside). The
 records and documents that name it came in later commits, which change no
 build input.
 
@@ -76,7 +80,7 @@ development build that wrote `runs/signoff.csv`. The release 2.1 column is
 the development build of df0773d's top in the compact outline on the lanes
 of 2.0 (SIGNOFF PASS of `kinglet_cal-compact`, 30 checks, with `--record`,
 and `make compact-checks: PASS` with the lane rebuilt beside it), whose
-databases and figures the release run of df0773d gave again.
+databases and figures the release runs of df0773d and 7f3d00c gave again.
 
 | Target | Required | Lane (1.0 and 1.1) | Top, release 1.0 | Top, release 1.1 | Release 2.0 (lane / top) | Release 2.1 (top; lanes of 2.0) |
 |---|---|---|---|---| --- | --- |
@@ -192,6 +196,30 @@ with all four lanes at full load, with drops of 0.837%/0.705%,
 (VDD) and 0.94% (VSS).
 
 ## Closed and open
+
+Release 2.1, documents of the register-port fault, done:
+
+- The interface's row for `rst_n` alone while a register access is in
+  progress describes the split answer of releases 1.0, 1.1 and 2.0 in full,
+  including that the access itself can be acknowledged with the previous
+  access's `reg_rdata`; README, specification, integration notes and review
+  row D1 point there.
+- The integration notes' host workaround for those releases was wrong
+  (`reg_req` low until the core is out of reset). They now give a wait
+  derived from the stages of the repeated access's acknowledge: the fifth
+  rising `reg_clk` edge that comes seven `clk` periods or more after `rst_n`
+  rises, for register addresses; no wait holds for a table access while
+  samples reach its lane. A probe on release 2.0's port
+  (`runs/kinglet_cal_regport_wait.patch`, not a make target) lost the next
+  request in 21 of 40 runs with three edges at 20 MHz and in none with four
+  or five edges at 20, 10 and 4 MHz (`runs/kinglet_cal_regport.rst`, Host
+  wait for releases 1.0, 1.1 and 2.0).
+- The reason for the core reset's crossing in the 2.1 top's sign-off
+  configuration now says that `core_running` can go metastable at the
+  reset's release and why `reg_ack` never reads it then. Release 2.1 was
+  released again as 7f3d00c with it (SIGNOFF PASS of both compact levels
+  with `--release`, `compact-checks: PASS`, same databases), and `.ci/run`
+  passed on a clean clone of 7f3d00c with an empty HOME (558 s).
 
 Release 2.1, done:
 
